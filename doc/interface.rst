@@ -314,9 +314,13 @@ A fill racing a lookup. A lookup that reads a set just before a walk's answer
 is written there waits for that walk and is not walked again.
 
 Full outstanding table. A miss that finds no free entry waits inside the block
-and is walked later. No request is dropped, and hits on both ports keep their
-full rate while misses wait. One port's misses can use at most three quarters
-of the entries, so the other port's misses always find one.
+and is walked later. No request is dropped. A waiting miss takes no lookup
+slot until an entry retires, so while the table is full and no walk returns,
+the other port's hits run at the full rate of one a cycle. The lookup slot of
+each cycle goes first to purge operations, then to fills, then to replays of
+waiting lookups, and the rest is shared round-robin between the ports. One
+port's misses can use at most three quarters of the entries, so the other
+port's misses always find one.
 
 Same-set fills. Two answers written to one full set in consecutive cycles go to
 different ways.

@@ -1,0 +1,203 @@
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work before any
+design work, and reviewed again later for cases at the resets, the purge
+sequence and the walker's answer. Each row gives the failing case in short,
+its severity, what the design does about it, and the test or run that shows
+it. Bench checks are printed by the testbench as ``CHECK <id> pass`` in the
+run named in the last column. Runs are listed in the run table in ``runs/``.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - An outstanding entry reserved for every lookup in flight lets one
+       port's misses throttle both ports' hits, and a full table stops all
+       admission until a walk returns.
+     - No reservation. A lookup needs only its response-queue slot. A miss
+       with no free entry parks in its slot and replays when an entry
+       retires. One port may hold at most three quarters of the entries.
+     - bench run ``misses``, check DR-1 (hit rate of the other port while one
+       port fills the table)
+   * - DR-2
+     - high
+     - A fill that misses the GPC while the table is full has nowhere to go,
+       its answer is lost and the port's in-order release stops.
+     - The fill's own entry becomes the descriptor fetch. No op is dropped.
+     - bench run ``gpc``, check DR-2 (full table with a cold GPC); the
+       pipeline model
+   * - DR-3
+     - high
+     - A purge by VA compares 4 KB pages and misses a walk in flight that
+       returns a 2 MB or a global page, which is then cached after the
+       acknowledge.
+     - Before its answer an entry matches a purge by VA at VA[47:30] with
+       ASID ignored. After it, the returned size and global bit are used.
+     - bench run ``purge``, check DR-3; the message model
+   * - DR-4
+     - high
+     - Two GPC misses on one descriptor fetch it twice and store it in both
+       ways, which then multi-hit.
+     - GPC misses match outstanding fetches on PA[47:16] and wait.
+     - bench run ``gpc``, check DR-4 (one fetch per descriptor, no conflict
+       fault); the pipeline model
+   * - DR-5
+     - high
+     - After a core reset alone a late walk answer with an old ``id`` lands
+       in a new entry.
+     - The walk, descriptor and invalidation partners share ``clk`` and
+       ``rst_n`` and abandon their transactions on a core reset. The
+       interface specification says so.
+     - bench run ``reset_core``, check DR-5
+   * - DR-6
+     - medium
+     - A response built before a purge waits behind ``rsp_ready`` low and
+       leaves after the acknowledge.
+     - A stale entry answers nobody. The acknowledge waits until each port
+       has released every response written before the drain ended.
+     - bench run ``purge``, check DR-6 (purge with response back-pressure)
+   * - DR-7
+     - high
+     - A clock spine fed from the west edge gives about 168 ps of
+       west-to-east skew.
+     - An unloaded trunk to the centre, then balanced east and west arms.
+     - skew script on the clock-tree database (not yet run: the flow stops
+       at placement)
+   * - DR-8
+     - medium
+     - An outline fixed at first synthesis starts at 52 to 55% once scan
+       flops and a larger table are added.
+     - ``WALK_DEPTH`` is set first, and the outline is fixed at RTL freeze
+       from the scan netlist's area.
+     - the floorplan check script in CI (starting utilization); the first
+       placed run's record
+   * - DR-9
+     - medium
+     - A registered ``ready`` repeats a beat or halves the response rate.
+     - ``rsp_ready`` drives the load enable of its own output register.
+     - bench runs ``workload`` (single-port phase) and ``backpressure``,
+       check DR-9
+   * - DR-10
+     - medium
+     - A "spare" eighth stage makes a hit take 9 cycles to the transfer.
+     - Latency counts from the acceptance edge to the transfer edge. A
+       hit in both caches takes exactly 8, and there is no spare stage.
+     - bench run ``latency``, check DR-10 and the figure
+       ``hit_latency_cycles``
+   * - DR-11
+     - medium
+     - S1 and S5 cannot hold 600 ps of logic beside the address broadcast,
+       hold buffers and macro setup.
+     - S1 and S5 get about 430 ps of logic. The grant comes from registered
+       state, and the fill victim is chosen a cycle ahead.
+     - placed timing at SS, with the S1 and S5 paths in the placement run
+       record
+   * - DR-12
+     - low
+     - Two fills to one full set in consecutive cycles read the same
+       pseudo-LRU state and overwrite each other.
+     - A fill sets valid and pseudo-LRU in its own write cycle.
+     - bench run ``misses``, check DR-12; the pipeline model
+
+Lesser findings of the first review
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Case
+     - Handling
+     - Covered by
+   * - Gated flops reset synchronously, so a closed gate keeps their state
+       through a reset or a flash clear.
+     - Clock-gate enables are forced on during reset and during a flash
+       clear.
+     - bench runs ``reset_core`` and ``purge``
+   * - A lookup that matches an entry in the cycle the entry retires is
+       never woken.
+     - It is woken with the retiring entry.
+     - the pipeline model
+   * - Faulting walks are not cached, so k waiters on an unmapped page take
+       k walks one after another.
+     - Accepted. It costs time only.
+     - bench run ``misses`` (fault answers)
+   * - The core-side read data must stay stable while the ``clk_reg`` side
+       may still capture it, through a core reset too.
+     - The acknowledge and read data are held on the ``clk_reg`` side until
+       ``reg_req`` falls.
+     - bench runs ``reset_core`` and ``reset_reg``
+   * - The flop estimate was low.
+     - Raised to about 10,500, and the macro clock pins hang on the ``clk``
+       leaf level.
+     - cell count of the first synthesis, in the run table
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - The plan did not say when admission reopens after a purge. Held
+       closed until the acknowledge, a port whose older slot waits for a
+       walk hangs, because the acknowledge waits for a younger response
+       behind it. Reopened when the last purge op issues, a lookup of the
+       last set one cycle later still reads the old valid bit and leaves
+       after the acknowledge with a purged translation.
+     - Admission reopens once the last purge op has retired and its valid
+       clears are visible, before and independently of the acknowledge.
+     - bench run ``purge``; the pipeline model (both wrong readings as
+       switches)
+   * - SR-2
+     - high
+     - After a core reset alone, lookups ran with the protection enable and
+       the table base cleared, so hits went unchecked or fetched
+       descriptors from address 0.
+     - The reset values are stated, and while ``CTRL.gpc_en`` is 0 every
+       lookup is answered with fault 6, with no walk, no fetch and nothing
+       cached.
+     - bench runs ``regs`` and ``reset_core``
+   * - SR-3
+     - medium
+     - The walk answer's PA could be the large page's base or the requested
+       4 KB page, and a block that stored it unchanged would answer every
+       fragment with the base.
+     - The PA bits below the returned page size are taken from the
+       requested VA. The walker may return either form.
+     - bench run ``misses`` (2 MB and 1 GB answers in both forms)
+   * - SR-4
+     - medium
+     - A register-domain reset during a crossing write cleared the bridge's
+       address and data flops asynchronously to ``clk``, so the core could
+       load a mixture of values or another register.
+     - The bridge's address and data flops have no reset, and each reset
+       that enters the other domain passes two plain flops after its
+       synchronizer, so its assertion is synchronous too.
+     - bench run ``reset_reg``
+   * - SR-5
+     - medium
+     - A core reset dropped ``reg_ack`` while ``reg_req`` was still high,
+       so the bridge repeated the finished request and the master took
+       its acknowledge as the next request's.
+     - An acknowledge already high is held, with its read data, until
+       ``reg_req`` falls. Only requests not yet acknowledged wait.
+     - bench run ``reset_core``

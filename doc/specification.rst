@@ -1,0 +1,534 @@
+Smiltene-TLB specification
+==========================
+
+Smiltene-TLB is a level-2 translation cache that sits beside one core. It
+takes the core's instruction and data L1 TLB misses on two ports, translates
+each one in a 1,024-entry, 4-way translation cache (the TLB), and checks the
+resulting physical address against a 512-descriptor, 2-way granule protection
+cache (the GPC) before it answers. TLB misses go to the page-table walker and
+GPC misses fetch a granule protection table (GPT) descriptor. An invalidation
+engine applies TLB, GPC and granule-transition purges, and a small register
+port holds the enable, the GPT base and an error syndrome.
+
+Everything the block shows at its ports and registers is fixed by the
+interface specification, and the RTL in ``rtl/`` is built as described here.
+The top level is ``smiltene_tlb`` with one parameter, ``WALK_DEPTH``, the
+number of outstanding table entries (16 by default, 8 to 24 allowed).
+
+The core of the design is one pipeline of seven stages, S1 to S7, that never
+stalls. Every operation (op) enters it at S1 through one arbiter, and every
+decision about what may enter is taken there. A lookup that hits both caches
+is accepted at edge 0, enters S1 at edge 1, is written into the port's output
+register at edge 7 and transfers at edge 8. A lookup that cannot finish in one
+pass is parked in its response queue slot at S7, and it is replayed from there
+later. So misses never hold up hits, on either port.
+
+Units
+-----
+
+====================  =========  ======================================================
+module                instances  job
+====================  =========  ======================================================
+lookup_ports          2          two-entry input buffer of one port, ``req_ready``
+                                 from a flop
+response_queue        2          16 slots per port in order of acceptance, replay
+                                 offers, output register
+op_arbiter            1          grants one op a cycle, drives the TLB macros for S1,
+                                 holds S1
+tlb_state             1          TLB valid and PLRU flops, fill victim, flash clear
+tlb_way               4          one TLB way: tag and data macros, channel registers,
+                                 compare, masked data (S2, S3)
+tlb_merge             1          S2 and S3 op records, OR of the ways, hit count,
+                                 permission check, S4 register
+gpc_check             1          S5 and S6 op records, GPC valid and LRU flops,
+                                 granule check, S7 results
+gpc_way               2          one GPC way: tag and descriptor macros, channel
+                                 registers, compare
+miss_table            1          outstanding walks and descriptor fetches, walk and
+                                 fetch ports, fill ops
+invalidation_engine   1          purge queue, drain, stale marking, purge ops,
+                                 acknowledge
+register_bridge       1          ``clk_reg`` handshake, crossing into ``clk``
+config_regs           1          ``CTRL``, ``GPT_BASE``, ``SYNDROME`` and ``SYND_VA``
+sram_256x64           10         wrapper of ``fakeram_256x64``
+sram_256x32           2          wrapper of ``fakeram7_256x32``
+clock_gate            120        wrapper of ``ICGx1_ASAP7_75t_R``
+sync_cell             2          two-flop synchronizer with a synchronous clear
+reset_sync            4          reset synchronizer
+====================  =========  ======================================================
+
+The package ``smiltene_pkg`` holds the fault codes, purge kinds, op kinds,
+memory words and op records, and a few small functions (PLRU, permission
+check, granule check, priority picks).
+
+Operations
+----------
+
+Five kinds of op travel through the pipeline.
+
+===========  ======================  ==================================================
+op           comes from              what it does
+===========  ======================  ==================================================
+lookup       port buffer or a        reads both caches and answers its slot, or leaves
+             response queue slot     its request in the slot to wait for a walk or a
+             (replay)                descriptor
+TLB fill     outstanding entry with  writes the TLB victim way at S1, then goes on as a
+             a walk answer           hit with its own translation and answers the
+                                     lookup that started the walk
+GPC fill     outstanding entry with  passes S1 to S4 without a TLB access, writes the
+             a descriptor            GPC victim way at S5, answers at S7
+TLB purge    invalidation engine     reads one TLB set and clears the valid bits of the
+                                     matching ways at S4
+GPC purge    invalidation engine     reads one GPC set and clears the valid bit of the
+                                     matching way at S7
+===========  ======================  ==================================================
+
+The arbiter grants, in this order: a purge op, a fill, a replay, a new lookup.
+Replays and new lookups take the two ports in turn when both have one. Every
+input of the arbiter is a flop (the buffer heads, the replay offers, the fill
+candidate with its victim, the purge op request and the admission flag), so the
+grant is only a few gates deep. This matters because the granted op's set
+index must cross the strip to all eight TLB macros and meet their setup in the
+same cycle. While a purge holds admission closed, only its own ops are granted.
+
+Pipeline
+--------
+
+Stage Sk is the op registered at edge k. The work listed is done in the cycle
+that ends at that edge.
+
+=====  =================================  ================================================
+stage  registers                          work in the cycle before the edge
+=====  =================================  ================================================
+A      port buffer entry                  request registered at the boundary
+S1     S1 op record, the eight TLB        arbiter grant, set index VA[19:12] to the TLB
+       macros                             macros (a TLB fill writes its victim), valid
+                                          and PLRU of a filled way set
+S2     channel capture of tag and data,   valid bits of the S1 set read from flops, macro
+       copy of the compare fields in      outputs captured in each way channel
+       each channel, S2 record
+S3     per-way hit, purge hit and masked  tag, ASID or global, VMID, security state and
+       translation, S3 record             valid compared in each channel
+S4     merged translation, hit, conflict  OR of the four ways, hit count, permission
+       and permission flags               check, PLRU of a hit and valid clears of a
+                                          purge op written at the edge
+S5     S5 record, the four GPC macros     TLB result sorted out (below), PA[23:16] to the
+                                          GPC macros (a GPC fill writes its victim), a TLB
+                                          miss matched against the outstanding table
+S6     GPC channel capture, S6 record     valid bits of the S5 set read from flops, GPC
+                                          outputs captured
+S7     output register and queue slot,    GPC compare, descriptor select, granule field
+       outstanding table                  check, fault code, a GPC miss matched against
+                                          the outstanding table, queue slot updated
+=====  =================================  ================================================
+
+The macro outputs are only defined in the cycle after a read, because the
+macro model returns X after a cycle without ``ce_in``. Each channel therefore
+captures them under a registered "read issued" bit, and the compare uses them
+only under the next copy of that bit. A macro written in a cycle returns the
+old word, so a fill op never uses the read data of the way it writes.
+
+Only a hit leaves a TLB way channel, as its translation ANDed with the hit. The
+centre then ORs four 59-bit words instead of selecting among 512 bits.
+
+Sorting out the TLB result at S5
+''''''''''''''''''''''''''''''''
+
+The S4 record is sorted into exactly one of these outcomes, in this order.
+
+=========================================  =========================================
+condition                                  outcome
+=========================================  =========================================
+lookup and ``CTRL.gpc_en`` is 0            fault 6, carried to S7
+lookup and more than one TLB way hit       fault 7, carried to S7
+lookup and no TLB way hit                  TLB miss, matched in the outstanding
+                                           table, the outcome is carried to S7
+fill op that carries a fault               that fault (1, 3 or 5), carried to S7
+access not allowed by the permissions      fault 2, carried to S7
+otherwise                                  both GPC ways are read (a GPC fill writes)
+=========================================  =========================================
+
+The enable is sampled once per pass through S5. A replayed lookup passes S5
+again and samples it again, which the interface specification allows because
+the lookup was accepted before any later write of ``CTRL``. Fill ops do not
+sample the enable, since they answer a lookup that already saw it set.
+
+Results at S7
+'''''''''''''
+
+A lookup or TLB fill that read the GPC ends in one of these outcomes.
+
+=============================  ==============================================
+GPC result                     outcome
+=============================  ==============================================
+both ways hit                  fault 7
+no way hit                     GPC miss, see the outstanding table
+one way hit                    granule field PA[15:12] of its descriptor is
+                               checked, fault 4 if the security state is
+                               refused, else fault 0
+=============================  ==============================================
+
+A GPC fill checks the field of its own descriptor, selected at S5. Whenever
+the fault code is not 0 the answer carries PA and attributes of 0.
+
+Every op that belongs to a lookup updates that lookup's queue slot at S7, and
+nowhere else. The slot gets the answer, or, after a TLB miss at S5 or a GPC
+miss at S7, the request itself together with the entry to wait on. An answer
+that belongs to the next slot to leave goes straight into the output register
+as well, when that register is free or transferring.
+
+For a lookup the order above gives the priority 6, then 7 for a TLB
+conflict, then 2, then 7 for a GPC conflict, then 4. A walk fault (1 or 3) or
+a descriptor error (5) is the answer of the fill op that carries it. A lookup
+with a permission fault is answered without a GPC lookup or descriptor fetch.
+
+Memory words
+------------
+
+The TLB is indexed by VA[19:12] and the GPC by PA[23:16]. Spare bits are
+written as 0 and never read.
+
+TLB tag word (``fakeram_256x64``, one per way):
+
+=======  =====  ============================
+bits     width  field
+=======  =====  ============================
+63:36    28     VA[47:20]
+35:20    16     ASID
+19:4     16     VMID
+3:2      2      security state
+1        1      global
+0        1      spare
+=======  =====  ============================
+
+TLB data word (``fakeram_256x64``, one per way):
+
+=======  =====  ============================================
+bits     width  field
+=======  =====  ============================================
+63:28    36     PA[47:12] of the stored 4 KB fragment
+27:12    16     attributes
+11:8     4      permissions
+7:6      2      page size (0 4 KB, 1 2 MB, 2 1 GB)
+5:0      6      spare
+=======  =====  ============================================
+
+GPC tag word (``fakeram7_256x32``, one per way):
+
+=======  =====  ============================
+bits     width  field
+=======  =====  ============================
+31:8     24     PA[47:24]
+7:0      8      spare
+=======  =====  ============================
+
+GPC data word (``fakeram_256x64``, one per way): the 64-bit descriptor as
+fetched, with the field of granule i in bits 4i+3 to 4i.
+
+A larger page is stored as the 4 KB fragment that holds the requested VA. Its
+stored PA is ``{page PA above the page size, VA below the page size}``, formed
+when the walk answer is taken in, so a lookup of that fragment needs no further
+arithmetic. For example, a 2 MB page whose walk returns PA[47:21] = P, for a
+lookup of VA[20:12] = V, is stored with PA[47:12] = {P, V}. Other 4 KB pages of
+the same 2 MB page are other fragments, each walked and filled on its own.
+
+Valid bits and replacement state are flops: four valid bits and three tree-PLRU
+bits per TLB set, two valid bits and one LRU bit per GPC set. The victim is the
+lowest invalid way, else the PLRU (LRU) way. The TLB victim of the next fill is
+registered a cycle before the fill can be granted, from the fill candidate's
+set. A fill sets its way's valid bit and makes it most recently used at its own
+write edge, and fills are at least three cycles apart, so two fills to one full
+set in a row always see each other and pick different ways. A TLB hit updates
+the PLRU at S4, a GPC hit updates the LRU bit at S7, and a fill wins when both
+land on one set in the same cycle.
+
+Response queues
+---------------
+
+Each port has 16 slots, taken in order of acceptance. A request counts against
+the 16 from acceptance until its response has transferred, including the two
+buffer entries, and ``req_ready`` is computed from registered counts as if a
+request arrived in the current cycle. A request gets its slot number when it
+leaves the buffer. The slot word is written once per pass, at S7, with either
+the answer or the request that must be replayed, so one write port serves
+every slot.
+
+=========  ===================================================================
+state      meaning
+=========  ===================================================================
+free       not in use
+issued     in the pipeline, or held in the replay offer register
+wait       waits for a given outstanding entry to retire
+park       waits for any outstanding entry to retire
+replay     ready to be offered to the arbiter again
+done       holds the answer
+=========  ===================================================================
+
+==========  ==========  =======================================================
+from        to          when
+==========  ==========  =======================================================
+free        issued      the buffer head is granted
+issued      wait        a miss waits on an entry or takes one
+issued      park        a miss finds no entry it may use
+issued      replay      the entry it missed on retired while the lookup was in
+                        S5 or S6
+wait        replay      its entry's bit is set in the registered retire vector
+park        replay      any bit of the registered retire vector is set
+replay      issued      the slot is loaded into the replay offer register
+issued      done        its answer is written at S7
+wait        done        a fill op answers the lookup that started its entry
+done        free        one cycle after its response transferred
+==========  ==========  =======================================================
+
+Each queue offers one replay at a time from a register, choosing the oldest
+slot in the replay state. The output register is loaded when it is empty or
+its response transfers, and ``rsp_ready`` drives that load enable directly, so
+a port streams one response per cycle without repeating a beat. All other uses
+of the transfer are one cycle later, from a registered copy.
+
+Outstanding table
+-----------------
+
+Each entry holds one page-table walk or one descriptor fetch, and its ``id`` on
+the walk and fetch ports is the entry number.
+
+===============  ====================================================================
+field            contents
+===============  ====================================================================
+state            see below
+walk             the entry was allocated by a TLB miss
+fetch            the entry fetches (or fetched) a descriptor
+answered         the translation is known (walk answered, or taken from a TLB hit)
+stale            a purge matched the entry, its answer will be dropped
+port, slot       the lookup that allocated the entry
+request          VA[47:12], ASID, VMID, security state and access type of that lookup
+translation      stored PA, attributes, permissions, page size, global
+fault            fault of the walk answer (1 or 3) or of the fetch (5), else 0
+descriptor       the fetched descriptor
+===============  ====================================================================
+
+=============  =================================  ====================================
+state          meaning                            leaves when
+=============  =================================  ====================================
+free           unused                             allocated
+walk send      waits to go out on ``ptw_req``     loaded into the walk output register
+walk wait      walk sent                          walk answer taken in
+walk done      answer held, fill op wanted        loaded as the fill candidate
+fetch send     waits to go out on ``gpt_req``     loaded into the fetch output register
+fetch wait     fetch sent                         descriptor taken in
+fetch done     descriptor held, fill op wanted    loaded as the fill candidate
+filling        fill op in the candidate register  the fill op leaves S7 (retire), or
+               or in the pipeline                 its GPC lookup misses (fetch send)
+=============  =================================  ====================================
+
+A stale entry in walk send, fetch send, walk done, fetch done or filling is
+retired in the next cycle. A stale entry in walk wait or fetch wait stays until
+its answer is in, because its ``id`` may not be used again before then, and is
+retired in the cycle after. So a stale answer is never cached and never
+returned.
+
+Allocation and matching
+'''''''''''''''''''''''
+
+A TLB miss at S5 matches entries with the walk flag on VA[47:12], VMID and
+security state, in any state, including entries that already turned into a
+descriptor fetch. ASID is left out, so a global page is walked once. A lookup
+with another ASID that waited on a non-global walk misses again on replay and
+then walks for its own ASID.
+
+A GPC miss at S7 matches entries with the fetch flag on PA[47:16], in any
+state.
+
+With a match, the lookup's slot waits on that entry. Without one, the lookup
+takes a free entry (S7 takes the lowest free entry, S5 the highest) and its
+slot waits on it, or parks if no entry may be taken. An S5 miss may only take
+an entry if two are free, or if the op in S6 cannot allocate at S7 in the same
+cycle. A port may hold at most three quarters of the entries (12 of 16). The
+entries of each port are counted from registers one cycle late, with the last
+cycle's allocations added and its retires left out, so the count is never too
+low, and the S5 check also counts the op in S6 against the quota of its port.
+Entries written at an edge are seen by the match in the next cycle.
+
+When a TLB fill's own GPC lookup misses at S7, its entry becomes the descriptor
+fetch (fetch send) and keeps its lookup waiting. If another entry already
+fetches that descriptor, the lookup waits on that entry instead and the fill's
+entry retires.
+
+Retire and wake
+'''''''''''''''
+
+An entry retires when its fill op leaves S7 with an answer, when its TLB fill
+hands over to another entry's fetch, or when it is stale as described above.
+The retire vector is registered, and waiting slots are woken from the
+registered copy in the next cycle. A lookup that missed the TLB is matched at
+S5 but only written into its slot at S7, so S5 and S6 check the registered
+retire vector for the entry that the lookup waits on (or for any entry, if it
+parks) and the slot is then written as ready to replay. In every case a lookup
+that matched an entry in the cycle the entry retired, or parked in the cycle an
+entry retired, is woken, never left behind.
+
+A fault or abort is answered only to the lookup that started the entry, and is
+never cached. Lookups waiting on that entry replay and walk or fetch again for
+themselves.
+
+Walk and fetch ports
+''''''''''''''''''''
+
+Each port has one output register, loaded from the entries in send state,
+taking them round-robin, only while the register is empty. The request stays
+unchanged until ``ready``, and the entry moves to its wait state when it is
+picked. A walk request can therefore go out at most every other cycle. The
+descriptor address is ``GPT base[47:3] + PA[47:16]``, added in the cycle after
+the entry is picked so that the wide add does not follow the pick, and a
+descriptor fetch goes out at most every third cycle. Both response ports are
+registered at the boundary and written into their entry in the next cycle, and
+``ptw_rsp_ready`` and ``gpt_rsp_ready`` are high whenever the block is out of
+reset.
+
+The fill candidate register is loaded with a copy of one entry in walk done or
+fetch done state (round-robin) when it is empty. It becomes grantable one cycle
+later, when the TLB victim for its set has been registered.
+
+Purges
+------
+
+Purges are queued two deep and carried out one at a time, in order.
+
+#. The engine closes admission, so the arbiter grants nothing but purge ops.
+   Lookups are still accepted into the buffers and queues.
+#. It waits until S1 to S6 are empty (an op in S6 has written its result at
+   the S7 edge).
+#. In one cycle it marks matching outstanding entries stale, marks every queue
+   slot that holds an answer, and for kinds 0 and 4 clears all valid flops of
+   the TLB or GPC.
+#. For kinds 1, 2 and 3 it sends 256 TLB purge ops, one per set, and for kind
+   5 one GPC purge op for set PA[23:16].
+#. When the pipeline is empty again, the last purge op has cleared its valid
+   bits, and admission reopens. A lookup granted after that reads the cleared
+   bits.
+#. Once both ports have released every marked response, ``inv_ack_valid``
+   rises and stays up until ``inv_ack_ready``. The next purge starts after the
+   acknowledge has transferred.
+
+A TLB purge op compares each valid way of its set at the size stored in the
+data word. The fragment's VA is ``{tag VA[47:20], set VA[19:12]}``, so a 4 KB
+entry matches on VA[47:12], a 2 MB entry on VA[47:21] and a 1 GB entry on
+VA[47:30]. A GPC purge op compares PA[47:24] in set PA[23:16].
+
+Outstanding entries are matched as follows. Before its walk answer an entry's
+page size and global bit are unknown, so the widest match is used.
+
+===========  =============================================================
+kind         entries marked stale
+===========  =============================================================
+0            every entry
+1            VMID and security state equal, and VA equal at the stored size
+             with equal ASID or a global page once answered, or VA[47:30]
+             equal with any ASID before the answer
+2            VMID, security state and ASID equal, unless answered as global
+3            VMID and security state equal
+4            every entry with the fetch flag
+5            entries with the fetch flag and PA[47:16] equal
+6, 7         none
+===========  =============================================================
+
+Entries with the fetch flag hold the translation that their lookup will be
+answered with, so the TLB kinds apply to them too. A purge of kinds 0 to 3 on a
+busy workload with many fetches in flight therefore also costs some descriptor
+fetches.
+
+A kind-1, 2 or 3 purge takes about 260 cycles with the pipeline empty, and the
+others a few cycles. The acknowledge can wait on a response held by
+``rsp_ready`` low, which is why the core must keep draining responses.
+
+Registers and the register bridge
+---------------------------------
+
+The register map is given in the interface specification. ``CTRL``,
+``GPT_BASE_LO`` and ``GPT_BASE_HI`` are written by the bridge. ``SYNDROME``
+records an answer of fault 3, 5 or 7 in the cycle it is written at S7, with the
+port and VA[43:12] of the lookup. A write of 1 to ``SYNDROME[31]`` clears
+valid and overflow only, so the fault code and port of the last record can
+still be read. If the write comes in the same cycle as such an answer, the
+clear goes first and the answer is recorded as the first.
+
+The bridge runs two four-phase handshakes. On the ``clk_reg`` side, ``reg_req``
+is registered, and while the link is idle (no request to the core, no
+acknowledge from it, ``reg_ack`` low) the address, write flag and write data
+are registered too. One cycle later the request to the core rises. The core
+side sees it through a two-flop synchronizer, carries out the access in one
+cycle (a write, or a read into the core read-data register) and raises its
+acknowledge. The ``clk_reg`` side sees that through another two-flop
+synchronizer, raises ``reg_ack``, takes the read data and drops the request to
+the core. ``reg_ack`` falls once the master has dropped ``reg_req`` and the
+core has dropped its acknowledge.
+
+The address, write data and both read-data registers have no reset, so that a
+reset in either domain can never change a value that the other domain is
+reading. Their values are held by the handshake and cross as qualified data.
+
+Each reset is synchronized in its own domain and also brought into the other
+domain through a reset synchronizer and two plain flops, so that its
+assertion is synchronous there too.
+
+A core reset alone clears both caches, the outstanding table, the purge queue,
+the response queues, the registers and the core side of the handshake, and
+holds every core-side ``ready`` and ``valid`` low. On the ``clk_reg`` side it
+clears only the acknowledge synchronizer. A ``reg_ack`` that is already high
+stays high with its read data until the master drops ``reg_req``, and since
+the request to the core was dropped when that acknowledge rose, the access is
+not repeated. A request not yet acknowledged keeps its request to the core
+raised and is carried out after the core leaves reset.
+
+A register-domain reset alone clears the ``clk_reg`` side and, through its
+copy, the core side of the handshake. Lookups go on. The address and data
+registers start to follow the master again no sooner than two ``clk_reg``
+edges after the reset is asserted, while the core side has been cleared about
+three ``clk`` cycles after it, so a cut-off write either took effect whole or
+not at all.
+
+Clocks, resets and clock gating
+-------------------------------
+
+``clk`` clocks everything except the ``clk_reg`` side of the bridge. Only the
+reset synchronizers have an asynchronous reset. Every other flop resets
+synchronously. ``test_mode`` routes the raw reset pins past the synchronizers.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with their
+test enable on ``scan_en``. Where a gated group has a reset, its enable is
+forced on during reset, and the valid groups also during a flash clear.
+
+==================================  ======  =========================================
+group                               gates   enable
+==================================  ======  =========================================
+TLB way channel registers           4       read issued at S1
+GPC way channel registers           2       read issued at S5
+TLB valid and PLRU, 16 sets each    16      fill, hit, purge op, flash clear, reset
+GPC valid and LRU, 16 sets each     16      fill, hit, purge op, flash clear, reset
+outstanding entry request           16      allocation
+outstanding entry translation       16      walk answer, allocation at S7
+outstanding entry descriptor        16      descriptor answer
+response queue slot words           32      S7 update of the slot
+control registers                   1       register write, reset
+syndrome registers                  1       recorded answer, clear, reset
+==================================  ======  =========================================
+
+The macros are held off (``ce_in`` low) while ``scan_en`` is high. The scan
+ports are in the RTL and ``scan_out`` is 0 until the flow stitches the chains.
+
+Floorplan
+---------
+
+The floorplan is added here with the first placed run.
+
+Clocking
+--------
+
+The clock tree and its skew budget are added here with the first clock-tree
+run.
+
+Budgets
+-------
+
+The cell, timing and power budgets are added here from the first synthesis and
+placement.
