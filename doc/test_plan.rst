@@ -1,0 +1,163 @@
+Smiltene-TLB test plan
+======================
+
+The top-level testbench ``smiltene_tlb_tb`` (``tb/smiltene_tlb_tb.sv`` with the
+runs in ``tb/smiltene_tlb_runs.svh``) is written from the interface
+specification alone. It drives both lookup ports, answers walks and descriptor
+fetches, sends purges and works the register port, and it compares every
+lookup response with the reference model in ``tb/tlb_ref_pkg.sv``. Each run is
+selected with ``+test=NAME`` and ends with ``BENCH PASS`` only when all of its
+checks passed.
+
+Bench
+-----
+
+The page tables are generated rather than stored. VA[47:40] selects the kind
+of mapping (4 KB, 4 KB global, 2 MB, 1 GB, mixed permissions and global bits,
+unmapped, external abort, reserved size 3), and PA[47:40] selects how the
+descriptors of that region are filled (allow all, mostly allowed, mixed, one
+field of each value, always failing, sometimes failing). The attributes and
+the physical address come from a hash of the page and a table version.
+
+Every accepted purge raises the table version of the translations or
+descriptors in its scope, as the software would rewrite the tables before it
+purges. A stale translation or descriptor therefore gives a different answer
+and is caught. The scoreboard accepts, for each response, any version between
+the oldest purge that covers it and is not yet acknowledged and the current
+one. A response that transfers before the purge is accepted can only carry the
+old answer, and one after the acknowledge only the new answer. In the same way
+it accepts either value of ``CTRL.gpc_en`` for a lookup that was in flight
+while CTRL was written.
+
+The walker and the descriptor memory read the tables when they take a request
+and answer in random order after a random latency, so an answer can be older
+than a purge that was acknowledged meanwhile. Their ready signals can be held
+low, and both drop all pending work on a core reset. The register master on
+``clk_reg`` runs the four-phase handshake and can hold ``reg_req`` high for
+extra cycles. The two clocks run at 1.0 ns and 5.0 ns, with ``clk_reg`` offset
+by 1.37 ns so that no edges meet.
+
+These checks run in every cycle of every run:
+
+================================  ===============================================
+check                             rule
+================================  ===============================================
+lookup result                     matches the model, in order on each port
+latency                           no response earlier than 8 cycles after acceptance
+queue depth                       no port holds more than 16, ``req_ready`` low at 16
+channel rules                     valid held with an unchanged payload until taken
+walk and fetch ids                below ``WALK_DEPTH`` (read from ``ID``), not
+                                  reused while outstanding, one id space
+one walk per page                 no second walk for a VA page, VMID and state
+one fetch per descriptor          no second fetch for an address while one is out
+fetch address                     GPT base plus PA[47:16] of a lookup in flight
+walks only when enabled           a walk or fetch serves an enabled lookup in flight
+acknowledges                      one per accepted purge, in order
+core reset                        ready and valid outputs low from the second edge
+                                  of the reset to the second edge after it
+response ready                    ``ptw_rsp_ready`` and ``gpt_rsp_ready`` high once
+                                  out of reset
+register handshake                ``reg_ack`` only after ``reg_req``, held with
+                                  ``reg_rdata`` until ``reg_req`` falls, never
+                                  rising once a core reset has lasted 16 cycles
+watchdog                          cycle limit, no response for 6,000 cycles, no
+                                  acknowledge for 8,000 cycles
+================================  ===============================================
+
+Runs
+----
+
+================  ========================================================  ============================
+run               covers                                                    named checks
+================  ========================================================  ============================
+``workload``      512 resident pages, both ports at full rate with random   ``workload-throughput``,
+                  access types for 4,000 cycles, then each port alone,      ``workload-all-hits``,
+                  printing ``FIGURE hit_lookups_per_cycle``, and the        ``round-robin``, ``DR-9``
+                  activity for power
+``latency``       isolated hits on both ports and one port streaming,       ``DR-10``,
+                  printing ``FIGURE hit_latency_cycles``                    ``streaming-latency``
+``misses``        walks answered out of order, merged misses (same ASID,    ``walk-reorder``,
+                  other ASID, global page), table share, same-set fills,    ``merge-*``, ``DR-1``,
+                  a second lookup swept across the cycle of the walk        ``DR-12``, ``fill-race``,
+                  answer, 2 MB and 1 GB pages answered with the base, the   ``large-pages``,
+                  requested page and another page inside, faults, aborts    ``*-not-cached``
+                  and size 3 walked again
+``gpc``           descriptor misses, merged fetches and a second lookup     ``DR-4``, ``DR-2``,
+                  swept across the cycle of the descriptor answer, table    ``gpt-abort-not-cached``,
+                  full with a cold GPC, descriptor errors, every granule    ``granule-fields``
+                  field value against every security state
+``purge``         purge by VA against an outstanding 2 MB walk and global   ``DR-3``, ``DR-6``,
+                  walk, 5,000 cycles of random purges of every kind in      ``purge-kinds``,
+                  traffic, walk and fetch answers 0 to 7 cycles after a     ``purge-window``,
+                  purge, responses queued behind a held miss or behind      ``purge-admission``,
+                  ``rsp_ready`` across a purge, lookups accepted during a   ``ack-backpressure``
+                  purge, acknowledge held low
+``regs``          reset values, write masks, read-only and unmapped         ``register-access``,
+                  offsets, ignored address bits, ``gpc_en`` 0, syndrome     ``gpc-disabled``,
+                  with walk and descriptor aborts, CTRL and GPT base        ``syndrome``,
+                  written during traffic, a base that wraps the             ``enable-and-base-in-traffic``
+                  descriptor address
+``reset_core``    core reset with walks, fetches, a purge and a register    ``reset-in-flight``,
+                  write outstanding, lookups from the first cycle after     ``first-lookup-after-reset``,
+                  it, register accesses made during a reset, and            ``DR-5``,
+                  ``reg_ack`` high across a reset                           ``register-access-during-reset``,
+                                                                            ``reg-ack-across-core-reset``
+``reset_reg``     register reset cutting writes at eight points of the      ``register-reset-cut-write``,
+                  handshake during traffic, an access in the first cycle    ``register-access-after-reset``
+                  after it
+``backpressure``  one port stalled while the other hits, walk and fetch     ``queue-full``, ``ptw-stall``,
+                  requests held, random ``rsp_ready`` gaps, every channel   ``gpt-stall``, ``DR-9``,
+                  stalled at random                                         ``channel-rules``
+``capacity``      four pages in every TLB set and two descriptors in every  ``tlb-capacity``,
+                  GPC set, read again as hits, then a purge by VMID and a   ``tlb-purge-every-set``,
+                  GPC purge, after which every entry is walked or fetched   ``gpc-capacity``,
+                  again                                                     ``gpc-purge-every-set``
+``random``        everything at once in four random phases, seeds 23 and    scoreboard only
+                  215
+================  ========================================================  ============================
+
+Review findings
+---------------
+
+=======  ============================================================  ==============
+finding  how the bench shows it                                        run
+=======  ============================================================  ==============
+DR-1     data port holds its share of the table with walks held,       ``misses``
+         instruction hits stay at 0.97 per cycle or more and a miss
+         on the instruction port is walked
+DR-2     80 misses with a cold GPC and slow fetches, all ids           ``gpc``
+         outstanding at the peak, every lookup answered
+DR-3     purge by VA while the walk of a 2 MB page, and of a global    ``purge``
+         page under another ASID, is outstanding, after which the old
+         answer is dropped and the page walked again
+DR-4     two lookups in one descriptor miss the GPC in the same or     ``gpc``
+         consecutive cycles, or around the cycle of the descriptor
+         answer, with one fetch, and later lookups hit
+DR-5     ids outstanding before a core reset are reused afterwards     ``reset_core``
+         with correct answers, the old purge is never acknowledged
+DR-6     responses held behind ``rsp_ready`` low, or queued behind a     ``purge``
+         held miss, across granule, ASID, VA and TLB-all purges, and
+         a walk answer that waits through one purge before another
+         covers it, none stale after the acknowledge
+DR-9     one response a cycle from one port with no repeated beat,     ``workload``,
+         and random ``rsp_ready`` gaps                                 ``backpressure``
+DR-10    an isolated hit takes exactly 8 cycles                        ``latency``
+DR-12    two walks to one full set answered in consecutive cycles,     ``misses``
+         both pages hit afterwards
+=======  ============================================================  ==============
+
+DR-7, DR-8 and DR-11 concern the clock tree, the floorplan and placed timing
+and are not covered by the testbench.
+
+Choices left open
+-----------------
+
+Where the interface specification leaves a choice, the bench accepts either
+outcome. A permission fault is reported ahead of any granule or descriptor
+fault, because the granule check uses the translated address. After
+``SYNDROME`` is cleared only its valid and overflow bits are compared. A
+response that transfers at the same edge as a purge request or acknowledge may
+carry either answer. The depth of the port input buffers is not part of the
+interface, so during a purge the bench only requires that lookups are still
+accepted. The capacity run assumes the geometry of the plan (four ways indexed
+by VA[19:12], two ways indexed by PA[23:16]) and an invalid way filled first.

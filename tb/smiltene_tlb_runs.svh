@@ -1,0 +1,1600 @@
+// Runs of the smiltene_tlb testbench, included in the bench module
+
+  localparam logic [47:0] GPT_BASE_A = 48'h5a00_1234_5000;
+  localparam logic [47:0] GPT_BASE_B = 48'h3c00_8765_4000;
+  localparam logic [47:0] GPT_BASE_TOP = 48'hffff_f800_0000;
+
+  // address spaces used by the runs
+  function automatic logic [33:0] context_of(int index);
+    case (index)
+      0: return {16'h0011, 16'h0101, SEC_NONSECURE};
+      1: return {16'h0022, 16'h0101, SEC_NONSECURE};
+      2: return {16'h0005, 16'h0202, SEC_REALM};
+      3: return {16'h0007, 16'h0000, SEC_SECURE};
+      4: return {16'h0009, 16'h0000, SEC_ROOT};
+      5: return {16'h0011, 16'h0303, SEC_NONSECURE};
+      6: return {16'h0033, 16'h0404, SEC_REALM};
+      default: return {16'h0044, 16'h0101, SEC_NONSECURE};
+    endcase
+  endfunction
+
+  function automatic lookup_t make_lookup(logic [7:0] region, logic [19:0] upper, logic [7:0] low, int context_index,
+                                         logic [2:0] access = 3'b000);
+    lookup_t request;
+    request.va = {region, upper, low};
+    {request.asid, request.vmid, request.sec} = context_of(context_index);
+    request.access = access;
+    return request;
+  endfunction
+
+  function automatic logic [31:0] descriptor_index_of(lookup_t request);
+    walk_t entry;
+    entry = walk_now(request);
+    return compose_pa(entry.pa, request.va, entry.size) [35:4];
+  endfunction
+
+  // waiting, always between clock edges
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic bit ports_idle();
+    return directed[0].size() == 0 && directed[1].size() == 0 && !lookup_valid[0] && !lookup_valid[1] &&
+           inflight_count[0] == 0 && inflight_count[1] == 0;
+  endfunction
+
+  function automatic bit block_quiet();
+    bit busy;
+    busy = 1'b0;
+    for (int id = 0; id < IDS; id++) busy |= id_busy[id];
+    return ports_idle() && !busy && inv_queue.size() == 0 && !inv_req_valid && pending_purges.size() == 0;
+  endfunction
+
+  task automatic stop_traffic();
+    lookup_rate[0] = 0;
+    lookup_rate[1] = 0;
+  endtask
+
+  task automatic wait_quiet(string where, int limit = 20000);
+    int start;
+    start = cycle;
+    stop_traffic();
+    @(negedge clk);
+    while (!block_quiet()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: block not quiet after %0d cycles (in flight %0d/%0d, purges %0d)", where, limit,
+                       inflight_count[0], inflight_count[1], pending_purges.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic lookup_on(int port, lookup_t request);
+    directed[port].push_back(request);
+  endtask
+
+  task automatic lookup_and_wait(int port, lookup_t request);
+    int target;
+    target = answered_total[port] + inflight_count[port] + directed[port].size() + (lookup_valid[port] ? 1 : 0) + 1;
+    directed[port].push_back(request);
+    while (answered_total[port] < target) @(negedge clk);
+  endtask
+
+  task automatic wait_walks(lookup_t request, int count, int limit = 400);
+    int start;
+    start = cycle;
+    while (walks_of(request) < count && cycle - start < limit) @(negedge clk);
+  endtask
+
+  task automatic wait_acks(int count, int limit = 4000);
+    int start;
+    start = cycle;
+    while (acks_taken < count && cycle - start < limit) @(negedge clk);
+  endtask
+
+  task automatic purge(logic [2:0] kind, logic [35:0] addr = '0, logic [15:0] asid = '0, logic [15:0] vmid = '0,
+                       logic [1:0] sec = '0);
+    inv_queue.push_back({kind, addr, asid, vmid, sec});
+  endtask
+
+  task automatic purge_and_wait(logic [2:0] kind, logic [35:0] addr = '0, logic [15:0] asid = '0,
+                                logic [15:0] vmid = '0, logic [1:0] sec = '0);
+    int target;
+    target = acks_taken + pending_purges.size() + inv_queue.size() + (inv_req_valid ? 1 : 0) + 1;
+    purge(kind, addr, asid, vmid, sec);
+    wait_acks(target);
+    if (acks_taken < target) fail($sformatf("purge kind %0d not acknowledged", kind));
+  endtask
+
+  // register port
+  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, int hold, output logic [31:0] rdata,
+                            output bit aborted);
+    reg_command_t command;
+    int ticket;
+    command.write = write;
+    command.addr = addr;
+    command.wdata = wdata;
+    command.hold = hold;
+    ticket = reg_requested++;
+    reg_queue.push_back(command);
+    while (reg_result.size() <= ticket) @(negedge clk);
+    rdata = reg_result[ticket];
+    aborted = reg_aborted[ticket];
+  endtask
+
+  task automatic reg_write_word(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit aborted;
+    reg_access(1'b1, addr, data, 0, unused, aborted);
+  endtask
+
+  task automatic reg_read_word(logic [7:0] addr, output logic [31:0] data);
+    bit aborted;
+    reg_access(1'b0, addr, '0, 0, data, aborted);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if (data !== expected) fail($sformatf("%s: register %h read %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // Fault code and port are compared only while valid is set, because a clear
+  // removes valid and overflow and says nothing of the other fields.
+  task automatic syndrome_expect(bit valid, bit overflow, logic [3:0] fault, bit port, string what);
+    logic [31:0] data;
+    reg_read_word(REG_SYNDROME, data);
+    if (data[31] !== valid || data[30] !== overflow || (valid && (data[11:8] !== fault || data[0] !== port)) ||
+        data[29:12] !== 18'h0 || data[7:1] !== 7'h0)
+      fail($sformatf("%s: SYNDROME reads %h, expected valid %0d overflow %0d fault %0d port %0d", what, data, valid,
+                     overflow, fault, port));
+  endtask
+
+  task automatic read_walk_depth();
+    logic [31:0] id;
+    reg_read_word(REG_ID, id);
+    if (id[31:16] !== 16'd1 || id[15:8] !== 8'd16 || id[7:0] == 8'd0 || int'(id[7:0]) > IDS)
+      fail($sformatf("ID register reads %h", id));
+    else begin
+      walk_depth = int'(id[7:0]);
+      port_share = (3 * walk_depth + 3) / 4;
+    end
+  endtask
+
+  task automatic enable_block(logic [47:0] base = GPT_BASE_A);
+    reg_write_word(REG_GPT_BASE_LO, base[31:0]);
+    reg_write_word(REG_GPT_BASE_HI, {16'h0, base[47:32]});
+    reg_write_word(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic set_responders(int walk_min, int walk_max, int fetch_min, int fetch_max, int ptw_ready = 100,
+                                int gpt_ready = 100);
+    walk_latency_min = walk_min;
+    walk_latency_max = walk_max;
+    fetch_latency_min = fetch_min;
+    fetch_latency_max = fetch_max;
+    ptw_ready_percent = ptw_ready;
+    gpt_ready_percent = gpt_ready;
+  endtask
+
+  // working sets
+  function automatic void working_clear();
+    working_size = 0;
+  endfunction
+
+  function automatic int working_add(lookup_t request);
+    working_set[working_size] = request;
+    working_size++;
+    return working_size - 1;
+  endfunction
+
+  // Two pages a TLB set, one on an allow-all pool and one on the common pool, so that
+  // every translation and descriptor of the set stays cached.
+  function automatic void build_resident_set(int sets);
+    lookup_t request;
+    logic [7:0] regions [3] = '{8'h01, 8'h02, 8'h03};
+    working_clear();
+    for (int set = 0; set < sets; set++) begin
+      void'(working_add(make_lookup(8'h10, 20'(mix(64'(set)) >> 7), 8'(set), rand_below(7))));
+      request = make_lookup(regions[rand_below(3)], 20'(mix(64'(set + 4096)) >> 9), 8'(set), rand_below(7));
+      if (walk_now(request).fault != 2'd0) request.va[35:28] = 8'h01;
+      void'(working_add(request));
+    end
+  endfunction
+
+  function automatic void build_mixed_set(int count, int kinds);
+    logic [7:0] regions [12] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h0d, 8'h0c, 8'h0a, 8'h07, 8'h08, 8'h09};
+    lookup_t request;
+    working_clear();
+    for (int i = 0; i < count; i++) begin
+      request = make_lookup(regions[rand_below(kinds)], 20'(rand_below(64) * 977), 8'(rand64()), rand_below(8));
+      void'(working_add(request));
+    end
+  endfunction
+
+  // Offer every working-set entry once, split over the ports, and wait for all answers. The
+  // access is one that the page allows where there is one, so that its descriptor is fetched too.
+  task automatic warm(int low, int high);
+    lookup_t request;
+    logic [3:0] perm;
+    for (int i = low; i < high; i++) begin
+      request = working_set[i];
+      perm = walk_now(request).perm;
+      request.access = perm[0] ? 3'b000 : perm[1] ? 3'b001 : perm[2] ? 3'b010 : 3'b000;
+      lookup_on(i % 2, request);
+    end
+    wait_quiet("warm-up");
+  endtask
+
+  task automatic traffic(int rate0, int rate1, int low, int high, bit access_random = 1'b1);
+    pick_low[0] = low;
+    pick_high[0] = high;
+    pick_low[1] = low;
+    pick_high[1] = high;
+    random_access[0] = access_random;
+    random_access[1] = access_random;
+    lookup_rate[0] = rate0;
+    lookup_rate[1] = rate1;
+  endtask
+
+  task automatic start_run(int limit);
+    cycle_limit = limit;
+    read_walk_depth();
+    enable_block();
+  endtask
+
+  // sustained hits on both ports, then each port alone
+  task automatic run_workload();
+    int answered_start;
+    int port_start;
+    real share;
+    int start;
+    int walks_start;
+    int fetches_start;
+    real rate;
+    start_run(20000);
+    build_resident_set(256);
+    set_responders(2, 10, 2, 10);
+    warm(0, working_size);
+    warm(0, working_size);
+
+    traffic(100, 100, 0, working_size);
+    idle(200);
+    answered_start = answered_total[0] + answered_total[1];
+    port_start = answered_total[0];
+    walks_start = walks_total;
+    fetches_start = fetches_total;
+    start = cycle;
+    idle(4000);
+    rate = real'(answered_total[0] + answered_total[1] - answered_start) / real'(cycle - start);
+    $display("FIGURE hit_lookups_per_cycle %0.4f", rate);
+    check(walks_total == walks_start && fetches_total == fetches_start, "workload-all-hits",
+          $sformatf("%0d walks and %0d fetches in the window", walks_total - walks_start, fetches_total - fetches_start));
+    check(rate >= 0.99, "workload-throughput", $sformatf("%0.4f hit lookups per cycle over %0d cycles", rate, cycle - start));
+    share = real'(answered_total[0] - port_start) / real'(answered_total[0] + answered_total[1] - answered_start);
+    check(share >= 0.49 && share <= 0.51, "round-robin", $sformatf("instruction port took %0.4f of the lookups", share));
+
+    for (int port = 0; port < 2; port++) begin
+      stop_traffic();
+      wait_quiet("single-port phase");
+      no_repeat[port] = 1'b1;
+      pick_low[port] = 0;
+      pick_high[port] = working_size;
+      lookup_rate[port] = 100;
+      idle(100);
+      answered_start = answered_total[port];
+      start = cycle;
+      idle(600);
+      check(answered_total[port] - answered_start == cycle - start, "DR-9",
+            $sformatf("port %0d alone: %0d responses in %0d cycles, none repeated", port,
+                      answered_total[port] - answered_start, cycle - start));
+      no_repeat[port] = 1'b0;
+    end
+
+    traffic(100, 100, 0, working_size);
+    idle(1000);
+  endtask
+
+  // isolated hits, then one port streaming
+  task automatic run_latency();
+    int worst;
+    int walks_start;
+    int fetches_start;
+    start_run(12000);
+    build_resident_set(48);
+    warm(0, working_size);
+    walks_start = walks_total;
+    fetches_start = fetches_total;
+
+    clear_statistics();
+    for (int i = 0; i < 60; i++) begin
+      lookup_and_wait(i % 2, working_set[rand_below(working_size)]);
+      idle(rand_below(6));
+    end
+    check(latency_min[0] == 8 && latency_max[0] == 8 && latency_min[1] == 8 && latency_max[1] == 8, "DR-10",
+          $sformatf("idle hit latency %0d..%0d on port 0 and %0d..%0d on port 1, exactly 8 required", latency_min[0],
+                    latency_max[0], latency_min[1], latency_max[1]));
+    worst = latency_max[0] > latency_max[1] ? latency_max[0] : latency_max[1];
+
+    for (int port = 0; port < 2; port++) begin
+      clear_statistics();
+      pick_low[port] = 0;
+      pick_high[port] = working_size;
+      random_access[port] = 1'b1;
+      lookup_rate[port] = 100;
+      idle(500);
+      wait_quiet("streaming phase");
+      if (latency_max[port] > worst) worst = latency_max[port];
+      check(latency_max[port] <= 8, "streaming-latency",
+            $sformatf("port %0d streaming alone: worst hit latency %0d", port, latency_max[port]));
+    end
+
+    clear_statistics();
+    traffic(100, 100, 0, working_size);
+    idle(500);
+    wait_quiet("two-port phase");
+    $display("two ports streaming: worst hit latency %0d and %0d", latency_max[0], latency_max[1]);
+
+    check(walks_total == walks_start && fetches_total == fetches_start, "latency-all-hits",
+          $sformatf("%0d walks and %0d fetches while measuring", walks_total - walks_start, fetches_total - fetches_start));
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // DR-1, one port fills its share of the table while the other streams hits
+  task automatic check_miss_share();
+    int hits_low;
+    int hits_high;
+    int misses_low;
+    int own_walks;
+    int answered_start;
+    int start;
+    real rate;
+    lookup_t stray;
+
+    hits_low = working_size;
+    for (int i = 0; i < 48; i++) void'(working_add(make_lookup(8'h10, 20'h0_0c00 + 20'(i), 8'(i * 5), 0)));
+    hits_high = working_size;
+    warm(hits_low, hits_high);
+    misses_low = working_size;
+    for (int i = 0; i < 24; i++) void'(working_add(make_lookup(8'h01, 20'h4_2000 + 20'(i), 8'(i * 11), 1)));
+
+    walk_hold = 1'b1;
+    pick_low[0] = hits_low;
+    pick_high[0] = hits_high;
+    random_access[0] = 1'b1;
+    lookup_rate[0] = 100;
+    for (int i = misses_low; i < working_size; i++) lookup_on(1, working_set[i]);
+    idle(150);
+    own_walks = 0;
+    for (int id = 0; id < IDS; id++) if (walk_pending[id] && walk_request_of[id].va[35:28] == 8'h01) own_walks++;
+
+    answered_start = answered_total[0];
+    start = cycle;
+    idle(400);
+    rate = real'(answered_total[0] - answered_start) / real'(cycle - start);
+
+    stray = make_lookup(8'h01, 20'h7_7777, 8'h21, 2);
+    lookup_on(0, stray);
+    wait_walks(stray, 1, 100);
+    check(own_walks >= 1 && own_walks <= port_share && rate >= 0.97 && walks_of(stray) == 1 &&
+          inflight_count[1] == QUEUE_DEPTH, "DR-1",
+          $sformatf("data port holds %0d lookups and %0d walks (share %0d of %0d), instruction hits %0.3f per cycle, other port's miss walked %0d",
+                    inflight_count[1], own_walks, port_share, walk_depth, rate, walks_of(stray)));
+    walk_hold = 1'b0;
+    wait_quiet("table-share phase");
+  endtask
+
+  // DR-12, two walks to one full set answered in consecutive cycles
+  task automatic check_same_set_fills(logic [7:0] set, int context_index);
+    lookup_t page [6];
+    int walks_before [6];
+    for (int i = 0; i < 6; i++) page[i] = make_lookup(8'h01, 20'h5_1000 + 20'(i * 3), set, context_index);
+    purge_and_wait(PURGE_TLB_ALL);
+    for (int i = 0; i < 4; i++) lookup_and_wait(i % 2, page[i]);
+    walk_hold = 1'b1;
+    lookup_on(0, page[4]);
+    lookup_on(1, page[5]);
+    wait_walks(page[4], 1);
+    wait_walks(page[5], 1);
+    idle(4);
+    walk_hold = 1'b0;
+    wait_quiet("same-set fills");
+    for (int i = 0; i < 6; i++) walks_before[i] = walks_of(page[i]);
+    lookup_and_wait(0, page[4]);
+    lookup_and_wait(1, page[5]);
+    check(walks_before[4] == 1 && walks_before[5] == 1 && walks_of(page[4]) == 1 && walks_of(page[5]) == 1, "DR-12",
+          $sformatf("set %h: both answers kept, walks %0d and %0d", set, walks_of(page[4]), walks_of(page[5])));
+  endtask
+
+  // A lookup that reads the set around the cycle a walk answer is written waits for that walk
+  task automatic check_fill_race();
+    lookup_t request;
+    int first_answer;
+    bit fine;
+    fine = 1'b1;
+    for (int offset = -4; offset <= 12; offset++) begin
+      request = make_lookup(8'h01, 20'h2_7000 + 20'(offset + 8), 8'(offset * 13 + 101), offset & 3);
+      walk_hold = 1'b1;
+      lookup_on(0, request);
+      wait_walks(request, 1);
+      first_answer = walk_answers_total;
+      walk_hold = 1'b0;
+      while (walk_answers_total == first_answer) @(negedge clk);
+      if (offset > 0) idle(offset);
+      lookup_on(1, request);
+      wait_quiet("fill race");
+      if (walks_of(request) != 1) begin
+        fine = 1'b0;
+        $display("fill race: lookup %0d cycles after the walk answer took walk %0d", offset, walks_of(request));
+      end
+    end
+    for (int offset = 1; offset <= 4; offset++) begin
+      request = make_lookup(8'h01, 20'h2_8000 + 20'(offset), 8'(offset * 29 + 7), offset & 3);
+      walk_hold = 1'b1;
+      lookup_on(0, request);
+      wait_walks(request, 1);
+      walk_hold = 1'b0;
+      idle(offset);
+      lookup_on(1, request);
+      wait_quiet("fill race");
+      if (walks_of(request) != 1) fine = 1'b0;
+    end
+    check(fine, "fill-race", "lookups around the cycle of the walk answer and its fill took no second walk");
+  endtask
+
+  task automatic check_fault_rewalk(logic [7:0] region, string name);
+    lookup_t request;
+    request = make_lookup(region, 20'h0_3300 + 20'(rand_below(256)), 8'(rand64()), 1);
+    lookup_and_wait(0, request);
+    lookup_and_wait(1, request);
+    walk_hold = 1'b1;
+    lookup_on(0, request);
+    lookup_on(1, request);
+    wait_walks(request, 3);
+    idle(30);
+    walk_hold = 1'b0;
+    wait_quiet("fault walks");
+    check(walks_of(request) == 4, name, $sformatf("region %h: 4 lookups took %0d walks", region, walks_of(request)));
+  endtask
+
+  // reordered answers, merging, table share, same-set fills, large pages, faults
+  task automatic run_misses();
+    lookup_t first;
+    lookup_t second;
+    int answered_start;
+    start_run(30000);
+
+    // reordered walk answers
+    build_mixed_set(200, 12);
+    set_responders(1, 120, 1, 40, 70, 80);
+    rsp_ready_percent = '{90, 90};
+    traffic(40, 40, 0, working_size);
+    idle(2500);
+    wait_quiet("reordered walks");
+    rsp_ready_percent = '{100, 100};
+    check(walk_answers_reordered > 0, "walk-reorder",
+          $sformatf("%0d of %0d walk answers overtook an older walk", walk_answers_reordered, walk_answers_total));
+    set_responders(2, 12, 2, 12);
+
+    // two misses to one page
+    first = make_lookup(8'h01, 20'h6_0001, 8'h44, 0);
+    walk_hold = 1'b1;
+    lookup_on(0, first);
+    lookup_on(1, first);
+    lookup_on(1, first);
+    idle(60);
+    walk_hold = 1'b0;
+    wait_quiet("merge");
+    check(walks_of(first) == 1, "merge-same-page", $sformatf("three misses to one page took %0d walks", walks_of(first)));
+
+    first = make_lookup(8'h01, 20'h6_0002, 8'h45, 0);
+    second = make_lookup(8'h01, 20'h6_0002, 8'h45, 1);
+    walk_hold = 1'b1;
+    lookup_on(0, first);
+    lookup_on(1, second);
+    idle(60);
+    walk_hold = 1'b0;
+    wait_quiet("merge other ASID");
+    check(walks_of(first) == 1 && walks_of(second) == 1, "merge-other-asid",
+          $sformatf("ASIDs %h and %h on one non-global page took %0d and %0d walks", first.asid, second.asid,
+                    walks_of(first), walks_of(second)));
+
+    first = make_lookup(8'h02, 20'h6_0003, 8'h46, 0);
+    second = make_lookup(8'h02, 20'h6_0003, 8'h46, 1);
+    walk_hold = 1'b1;
+    lookup_on(0, first);
+    lookup_on(1, second);
+    idle(60);
+    walk_hold = 1'b0;
+    wait_quiet("merge global");
+    lookup_and_wait(1, second);
+    check(walks_of_page(first.va, first.vmid, first.sec) == 1, "merge-global",
+          $sformatf("two ASIDs on one global page took %0d walks", walks_of_page(first.va, first.vmid, first.sec)));
+
+    // table share and same-set fills
+    check_miss_share();
+    check_same_set_fills(8'h5c, 3);
+    check_same_set_fills(8'ha7, 4);
+
+    check_fill_race();
+
+    // large pages answered with the base, the requested page and another page inside
+    for (int mode = 0; mode < 3; mode++) begin
+      walk_pa_mode = mode;
+      purge_and_wait(PURGE_TLB_ALL);
+      answered_start = answered_total[0] + answered_total[1];
+      for (int i = 0; i < 12; i++) begin
+        lookup_on(i % 2, make_lookup(8'h04, 20'h0_0100 + 20'(i % 3), 8'(rand64()), i % 4));
+        lookup_on(i % 2, make_lookup(8'h05, 20'h0_0200 + 20'(i % 2), 8'(rand64()), i % 5));
+        lookup_on(i % 2, make_lookup(8'h06, 20'(rand64()) & 20'h0_03ff, 8'(rand64()), i % 3));
+      end
+      wait_quiet("large pages");
+      check(answered_total[0] + answered_total[1] - answered_start == 36, "large-pages",
+            $sformatf("walker answer mode %0d: 36 lookups in 2 MB and 1 GB pages checked", mode));
+    end
+    walk_pa_mode = 3;
+
+    // faults, aborts and size 3 are never cached
+    check_fault_rewalk(8'h07, "translation-fault-not-cached");
+    check_fault_rewalk(8'h08, "walk-abort-not-cached");
+    check_fault_rewalk(8'h09, "size3-not-cached");
+  endtask
+
+  // DR-4, two lookups in one descriptor miss the GPC back to back
+  task automatic check_fetch_merge();
+    lookup_t first;
+    lookup_t second;
+    logic [31:0] index;
+    int fetches_before;
+    bit fine;
+    fine = 1'b1;
+    first = make_lookup(8'h04, 20'h1_2341, 8'h53, 0);
+    second = make_lookup(8'h04, 20'h1_2341, 8'h57, 0);
+    index = descriptor_index_of(first);
+    if (descriptor_index_of(second) != index) fail("bench: DR-4 pages are not in one descriptor");
+    lookup_and_wait(0, first);
+    lookup_and_wait(1, second);
+    for (int trial = 0; trial < 6; trial++) begin
+      if (trial % 2 == 0) purge_and_wait(PURGE_GPC_ALL);
+      else purge_and_wait(PURGE_GRANULE, compose_pa(walk_now(first).pa, first.va, 2'd1));
+      fetches_before = fetches_of(index);
+      case (trial % 3)
+        0: begin
+          lookup_on(0, first);
+          lookup_on(1, second);
+        end
+        1: begin
+          lookup_on(0, first);
+          lookup_on(0, second);
+        end
+        default: begin
+          lookup_on(1, second);
+          idle(1);
+          lookup_on(0, first);
+        end
+      endcase
+      wait_quiet("fetch merge");
+      if (fetches_of(index) - fetches_before != 1) fine = 1'b0;
+      fetches_before = fetches_of(index);
+      lookup_and_wait(0, second);
+      lookup_and_wait(1, first);
+      if (fetches_of(index) != fetches_before) fine = 1'b0;
+    end
+    for (int offset = -2; offset <= 10; offset++) begin
+      purge_and_wait(PURGE_GRANULE, compose_pa(walk_now(first).pa, first.va, 2'd1));
+      fetches_before = fetches_of(index);
+      fetch_hold = 1'b1;
+      lookup_on(0, first);
+      while (fetches_of(index) == fetches_before) @(negedge clk);
+      idle(3);
+      fetch_hold = 1'b0;
+      if (offset < 0) idle(1);
+      else begin
+        while (gpt_rsp_valid !== 1'b1) @(negedge clk);
+        idle(offset);
+      end
+      lookup_on(1, second);
+      wait_quiet("fetch race");
+      if (fetches_of(index) - fetches_before != 1) begin
+        fine = 1'b0;
+        $display("fetch race: second lookup %0d cycles after the descriptor answer took fetch %0d", offset,
+                 fetches_of(index) - fetches_before);
+      end
+    end
+    fetch_hold = 1'b1;
+    purge_and_wait(PURGE_GPC_ALL);
+    fetches_before = fetches_of(index);
+    for (int i = 0; i < 8; i++) lookup_on(i % 2, make_lookup(8'h04, 20'h1_2341, {4'h5, 4'(i * 3)}, 0));
+    idle(80);
+    fetch_hold = 1'b0;
+    wait_quiet("fetch merge");
+    if (fetches_of(index) - fetches_before != 1) fine = 1'b0;
+    check(fine, "DR-4", $sformatf("one fetch for each cold descriptor, no second copy, %0d fetches of %h in all",
+                                  fetches_of(index), index));
+  endtask
+
+  // descriptor misses, merged fetches, table full with a cold GPC, errors, granule fields
+  task automatic run_gpc();
+    lookup_t request;
+    logic [31:0] index;
+    int fetches_before;
+    int allowed;
+    int refused;
+    start_run(30000);
+
+    // random descriptor misses
+    working_clear();
+    for (int i = 0; i < 160; i++) begin
+      void'(working_add(make_lookup(8'h04, 20'(rand_below(16)), 8'(rand64()), rand_below(4))));
+      void'(working_add(make_lookup(i % 2 == 1 ? 8'h0c : 8'h0d, 20'(rand_below(32)), 8'(rand64()), rand_below(6))));
+    end
+    set_responders(2, 30, 1, 90, 90, 70);
+    traffic(50, 50, 0, working_size);
+    idle(2500);
+    wait_quiet("descriptor misses");
+    set_responders(2, 12, 2, 12);
+
+    check_fetch_merge();
+
+    // DR-2, full table while the GPC is cold
+    purge_and_wait(PURGE_GPC_ALL);
+    purge_and_wait(PURGE_TLB_ALL);
+    outstanding_max = 0;
+    set_responders(20, 40, 80, 150);
+    for (int i = 0; i < 40; i++) begin
+      lookup_on(0, make_lookup(8'h04, 20'h2_0000 + 20'(i), 8'(i * 37), 1));
+      lookup_on(1, make_lookup(8'h04, 20'h3_0000 + 20'(i), 8'(i * 41), 2));
+    end
+    wait_quiet("full table");
+    check(outstanding_max == walk_depth, "DR-2",
+          $sformatf("80 lookups answered with %0d of %0d ids outstanding at the peak", outstanding_max, walk_depth));
+    set_responders(2, 12, 2, 12);
+
+    // descriptor errors are answered and never cached
+    request = make_lookup(8'h0b, 20'h0_0042, 8'h18, 0);
+    index = descriptor_index_of(request);
+    lookup_and_wait(0, request);
+    lookup_and_wait(1, request);
+    fetch_hold = 1'b1;
+    fetches_before = fetches_of(index);
+    lookup_on(0, request);
+    lookup_on(1, request);
+    idle(60);
+    fetch_hold = 1'b0;
+    wait_quiet("descriptor error");
+    check(fetches_of(index) == 4 && fetches_before == 2, "gpt-abort-not-cached",
+          $sformatf("4 lookups on a failing descriptor took %0d fetches", fetches_of(index)));
+
+    // every granule field against every security state
+    clear_statistics();
+    for (int state = 0; state < 4; state++) begin
+      int context_index;
+      context_index = state == 0 ? 3 : state == 1 ? 0 : state == 2 ? 4 : 2;
+      for (int granule = 0; granule < 16; granule++)
+        lookup_on(granule % 2, make_lookup(8'h0a, 20'h0_0040, {4'h2, 4'(granule)}, context_index));
+    end
+    wait_quiet("granule fields");
+    allowed = fault_count[0][FAULT_NONE] + fault_count[1][FAULT_NONE];
+    refused = fault_count[0][FAULT_GRANULE] + fault_count[1][FAULT_GRANULE];
+    check(allowed == 8 && refused == 56, "granule-fields",
+          $sformatf("16 field values in 4 states: %0d allowed, %0d refused", allowed, refused));
+  endtask
+
+  // Purge aimed at a working-set entry, of a random kind when kind is below 0
+  function automatic purge_t random_purge(int kind = -1);
+    lookup_t entry;
+    purge_t result;
+    walk_t walked;
+    int roll;
+    entry = working_set[rand_below(working_size)];
+    walked = walk_now(entry);
+    result = '0;
+    result.asid = entry.asid;
+    result.vmid = entry.vmid;
+    result.sec = entry.sec;
+    roll = rand_below(100);
+    case (kind)
+      0: roll = 50;
+      1: roll = 0;
+      2: roll = 35;
+      3: roll = 45;
+      4: roll = 60;
+      5: roll = 70;
+      6, 7: roll = 95;
+      default: ;
+    endcase
+    if (roll < 30) begin
+      result.kind = PURGE_TLB_VA;
+      result.addr = entry.va ^ (36'(rand64()) & size_mask(page_size(entry.va)));
+      if (walked.global_page && chance(50)) result.asid = 16'(rand64());
+    end else if (roll < 40) result.kind = PURGE_TLB_ASID;
+    else if (roll < 48) result.kind = PURGE_TLB_VMID;
+    else if (roll < 54) result.kind = PURGE_TLB_ALL;
+    else if (roll < 64) result.kind = PURGE_GPC_ALL;
+    else if (roll < 92) begin
+      result.kind = PURGE_GRANULE;
+      result.addr = compose_pa(walked.pa, entry.va, walked.size);
+    end else begin
+      result.kind = kind >= 6 ? 3'(kind) : 3'(6 + rand_below(2));
+      result.addr = 36'(rand64());
+    end
+    return result;
+  endfunction
+
+  // DR-3, purge by VA while the walk for a 2 MB page or a global page is outstanding
+  task automatic check_purge_in_flight_walk(lookup_t request, logic [35:0] addr, logic [15:0] asid, string what);
+    int acks_start;
+    walk_hold = 1'b1;
+    lookup_on(0, request);
+    wait_walks(request, 1);
+    idle(5);
+    acks_start = acks_taken;
+    purge(PURGE_TLB_VA, addr, asid, request.vmid, request.sec);
+    wait_acks(acks_start + 1, 3000);
+    if (acks_taken == acks_start) $display("note: purge by VA was acknowledged only after the walker answered");
+    walk_hold = 1'b0;
+    wait_quiet("purge against a walk");
+    check(walks_of_page(request.va, request.vmid, request.sec) == 2, "DR-3",
+          $sformatf("%s: the old walk answer was dropped and the page walked again (%0d walks)", what,
+                    walks_of_page(request.va, request.vmid, request.sec)));
+  endtask
+
+  // A walk or fetch answer that arrives after a matching purge was accepted is never cached,
+  // so the page is walked or the descriptor fetched again. The answer is let go a swept
+  // number of cycles after the purge is accepted.
+  task automatic check_purge_window();
+    lookup_t request;
+    logic [31:0] index;
+    logic [35:0] pa;
+    logic [2:0] kind;
+    bit fine;
+    int found;
+    int errors_start;
+    fine = 1'b1;
+    errors_start = errors;
+    found = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      kind = trial % 4 == 0 ? PURGE_GPC_ALL : trial % 4 == 1 ? PURGE_GRANULE : trial % 4 == 2 ? PURGE_TLB_ALL : PURGE_TLB_VA;
+      if (kind >= PURGE_GPC_ALL) begin
+        request = make_lookup(8'h0a, 20'h0_0a00 + 20'(trial * 2), {4'h3, 4'(trial)}, trial % 4);
+        index = descriptor_index_of(request);
+        pa = compose_pa(walk_now(request).pa, request.va, 2'd1);
+        lookup_and_wait(0, request);
+        purge_and_wait(PURGE_GRANULE, pa);
+        fetch_hold = 1'b1;
+        lookup_on(0, request);
+        while (fetches_of(index) == found) @(negedge clk);
+        found = fetches_of(index);
+        purge(kind, pa);
+        while (pending_purges.size() == 0) @(negedge clk);
+        idle(trial / 4);
+        fetch_hold = 1'b0;
+        wait_quiet("purge window");
+        lookup_and_wait(1, request);
+        wait_quiet("purge window");
+        if (fetches_of(index) < found + 1) fine = 1'b0;
+        if (fetches_of(index) < found + 1)
+          $display("purge window: descriptor answer %0d cycles after a kind %0d purge was cached", trial / 4, kind);
+        found = 0;
+      end else begin
+        request = make_lookup(8'h01, 20'h0_0b00 + 20'(trial), 8'(trial * 5 + 3), trial % 4);
+        walk_hold = 1'b1;
+        lookup_on(0, request);
+        wait_walks(request, 1);
+        purge(kind, request.va, request.asid, request.vmid, request.sec);
+        while (pending_purges.size() == 0) @(negedge clk);
+        idle(trial / 4);
+        walk_hold = 1'b0;
+        wait_quiet("purge window");
+        lookup_and_wait(1, request);
+        wait_quiet("purge window");
+        if (walks_of(request) < 2) fine = 1'b0;
+        if (walks_of(request) < 2)
+          $display("purge window: walk answer %0d cycles after a kind %0d purge was cached", trial / 4, kind);
+      end
+    end
+    check(fine && errors == errors_start, "purge-window",
+          "walk and descriptor answers arriving 0 to 7 cycles after a matching purge were not cached");
+  endtask
+
+  // DR-6, a finished response waits in its queue behind an older lookup whose walk is held,
+  // while a purge that changes the finished one is accepted. The held walk is let go after
+  // 400 cycles, so an acknowledge that waits for the queue comes after that.
+  task automatic check_queued_behind_miss(bit faulting, logic [2:0] kind);
+    lookup_t head;
+    lookup_t queued;
+    int acks_start;
+    int answered_start;
+    int candidate;
+    int acks_early;
+    string what;
+    head = make_lookup(8'h01, 20'h0_0c00 + 20'(rand_below(4096)), 8'(rand64()), 3);
+    candidate = 0;
+    do begin
+      queued = make_lookup(faulting ? 8'h03 : 8'h01, 20'h0_0d00 + 20'(candidate), 8'(candidate * 3 + 1), 1);
+      candidate++;
+    end while (faulting && !(walk_now(queued).fault == 2'd1 &&
+                             walk(queued.va, queued.asid, queued.vmid, queued.sec,
+                                  translation_epoch(queued.va, queued.asid, queued.vmid, queued.sec) + 1).fault == 2'd0));
+    if (!faulting) lookup_and_wait(1, queued);
+    page_hold_va = head.va;
+    page_hold = 1'b1;
+    lookup_on(0, head);
+    wait_walks(head, 1);
+    lookup_on(0, queued);
+    idle(60);
+    answered_start = answered_total[0];
+    acks_start = acks_taken;
+    if (kind == PURGE_TLB_VA) purge(kind, queued.va, queued.asid, queued.vmid, queued.sec);
+    else purge(kind, '0, queued.asid, queued.vmid, queued.sec);
+    idle(400);
+    acks_early = acks_taken - acks_start;
+    page_hold = 1'b0;
+    wait_quiet("queued behind a miss");
+    what = faulting ? "faulting" : "hit";
+    check(answered_total[0] - answered_start == 2, "DR-6",
+          $sformatf("%s response queued behind a held miss across a kind %0d purge, %0d acknowledged before the miss was let go",
+                    what, kind, acks_early));
+  endtask
+
+  // The walk answer of a lookup arrives while a long purge holds the pipeline, and a second
+  // purge that covers the lookup is queued behind the first. The answer must not be used once
+  // the second purge is acknowledged. An older lookup whose walk is held keeps the response
+  // in its queue until after that acknowledge.
+  task automatic check_answer_between_purges(bit faulting);
+    lookup_t head;
+    lookup_t queued;
+    int acks_start;
+    int candidate;
+    int errors_start;
+    string what;
+    errors_start = errors;
+    head = make_lookup(8'h01, 20'h0_0e00 + 20'(rand_below(4096)), 8'(rand64()), 3);
+    candidate = 0;
+    do begin
+      queued = make_lookup(faulting ? 8'h03 : 8'h01, 20'h0_0f00 + 20'(candidate), 8'(candidate * 7 + 2), 1);
+      candidate++;
+    end while (faulting && !(walk_now(queued).fault == 2'd1 &&
+                             walk(queued.va, queued.asid, queued.vmid, queued.sec,
+                                  translation_epoch(queued.va, queued.asid, queued.vmid, queued.sec) + 1).fault == 2'd0));
+    page_hold_va = head.va;
+    page_hold = 1'b1;
+    lookup_on(0, head);
+    wait_walks(head, 1);
+    walk_hold = 1'b1;
+    lookup_on(0, queued);
+    wait_walks(queued, 1);
+    acks_start = acks_taken;
+    purge(PURGE_TLB_VMID, '0, 16'h0, 16'h0404, SEC_REALM);
+    while (pending_purges.size() == 0) @(negedge clk);
+    idle(20);
+    walk_hold = 1'b0;
+    purge(PURGE_TLB_ASID, '0, queued.asid, queued.vmid, queued.sec);
+    wait_acks(acks_start + 2, 3000);
+    idle(20);
+    page_hold = 1'b0;
+    wait_quiet("answer between purges");
+    what = faulting ? "faulting" : "hit";
+    check(errors == errors_start, "DR-6",
+          $sformatf("%s walk answer that waited through one purge, then a purge covering it, %0d walks, none stale after the acknowledge",
+                    what, walks_of(queued)));
+  endtask
+
+  // DR-6, responses held behind rsp_ready low while the purge that changes them is acknowledged
+  task automatic check_held_responses(logic [2:0] kind, int count);
+    lookup_t entry;
+    int acks_start;
+    int answered_start;
+    int held_start;
+    int acks_while_held;
+    int found;
+    found = 0;
+    working_clear();
+    for (int i = 0; i < 400 && found < count; i++) begin
+      entry = make_lookup(kind == PURGE_GRANULE ? 8'h0a : 8'h01, 20'h0_0700 + 20'(i / 16), 8'(i * 7), i % 4);
+      if (expected_now(entry).fault == FAULT_NONE) begin
+        void'(working_add(entry));
+        found++;
+      end
+    end
+    warm(0, working_size);
+    rsp_ready_percent[1] = 0;
+    for (int i = 0; i < working_size; i++) lookup_on(1, working_set[i]);
+    idle(40);
+    held_start = inflight_count[1];
+    answered_start = answered_total[1];
+    acks_start = acks_taken;
+    if (kind == PURGE_GRANULE) begin
+      for (int i = 0; i < working_size; i++) purge(PURGE_GRANULE, compose_pa(walk_now(working_set[i]).pa, working_set[i].va, 2'd1));
+    end else begin
+      purge(kind, '0, working_set[0].asid, working_set[0].vmid, working_set[0].sec);
+    end
+    idle(300);
+    acks_while_held = acks_taken - acks_start;
+    rsp_ready_percent[1] = 100;
+    wait_quiet("held responses");
+    check(answered_total[1] - answered_start == held_start && held_start > 0, "DR-6",
+          $sformatf("purge kind %0d: %0d responses held across it (%0d acknowledged while held), none stale after the acknowledge",
+                    kind, held_start, acks_while_held));
+  endtask
+
+  // Lookups keep entering the port buffers while a purge that visits every set holds the
+  // pipeline. The buffer depth is not part of the interface, so one acceptance is enough.
+  task automatic check_purge_admission();
+    int accepted_start;
+    int acks_start;
+    int accepted_during;
+    build_resident_set(32);
+    warm(0, working_size);
+    pick_low[0] = 0;
+    pick_high[0] = working_size;
+    lookup_rate[0] = 100;
+    idle(50);
+    acks_start = acks_taken;
+    purge(PURGE_TLB_VMID, '0, 16'h0, 16'h0505, SEC_REALM);
+    while (pending_purges.size() == 0) @(negedge clk);
+    accepted_start = accepted_total[0];
+    while (acks_taken == acks_start) @(negedge clk);
+    accepted_during = accepted_total[0] - accepted_start;
+    check(accepted_during >= 1, "purge-admission",
+          $sformatf("%0d lookups accepted on a streaming port while a purge by VMID was in progress", accepted_during));
+    wait_quiet("purge admission");
+  endtask
+
+  task automatic check_ack_backpressure();
+    int acks_start;
+    int answered_start;
+    int start;
+    real rate;
+    build_resident_set(32);
+    warm(0, working_size);
+    pick_low[0] = 0;
+    pick_high[0] = working_size;
+    lookup_rate[0] = 100;
+    ack_ready_percent = 0;
+    acks_start = acks_taken;
+    purge(3'd6, 36'h0_1234_5678);
+    purge(PURGE_TLB_ASID, '0, working_set[1].asid, working_set[1].vmid, working_set[1].sec);
+    idle(300);
+    answered_start = answered_total[0];
+    start = cycle;
+    idle(300);
+    rate = real'(answered_total[0] - answered_start) / real'(cycle - start);
+    ack_ready_percent = 100;
+    wait_acks(acks_start + 2);
+    check(rate >= 0.95 && acks_taken == acks_start + 2, "ack-backpressure",
+          $sformatf("%0.3f lookups per cycle while the acknowledge was held, both purges acknowledged in order", rate));
+    wait_quiet("acknowledge back-pressure");
+  endtask
+
+  // every purge kind against traffic with walks and fetches in flight
+  task automatic run_purge();
+    int next_purge;
+    int purges_sent;
+    bit all_kinds;
+    start_run(40000);
+    set_responders(2, 12, 2, 12);
+
+    check_purge_in_flight_walk(make_lookup(8'h04, 20'h4_0001, 8'h05, 0), {8'h04, 20'h4_0000, 8'h00},
+                               16'(context_of(0) >> 18), "2 MB page");
+    check_purge_in_flight_walk(make_lookup(8'h02, 20'h4_0002, 8'h33, 0), {8'h02, 20'h4_0002, 8'h33},
+                               16'(context_of(1) >> 18), "global page, purge under another ASID");
+
+    // random purges against random traffic
+    build_mixed_set(160, 9);
+    set_responders(2, 60, 2, 40, 80, 80);
+    rsp_ready_percent = '{80, 85};
+    ack_ready_percent = 60;
+    traffic(50, 50, 0, working_size);
+    next_purge = cycle + 50;
+    purges_sent = 0;
+    repeat (5000) begin
+      @(negedge clk);
+      if (cycle >= next_purge) begin
+        inv_queue.push_back(random_purge(purges_sent < 8 ? 7 - purges_sent : -1));
+        purges_sent++;
+        next_purge = cycle + rand_range(40, 200);
+      end
+    end
+    wait_quiet("random purges");
+    rsp_ready_percent = '{100, 100};
+    ack_ready_percent = 100;
+    set_responders(2, 12, 2, 12);
+    all_kinds = 1'b1;
+    for (int kind = 0; kind < 8; kind++) if (purge_kind_count[kind] == 0) all_kinds = 1'b0;
+    check(all_kinds, "purge-kinds", $sformatf("purges by kind %0d %0d %0d %0d %0d %0d %0d %0d", purge_kind_count[0],
+                                                purge_kind_count[1], purge_kind_count[2], purge_kind_count[3],
+                                                purge_kind_count[4], purge_kind_count[5], purge_kind_count[6],
+                                                purge_kind_count[7]));
+
+    check_purge_window();
+    check_queued_behind_miss(1'b0, PURGE_TLB_ASID);
+    check_queued_behind_miss(1'b1, PURGE_TLB_ASID);
+    check_queued_behind_miss(1'b0, PURGE_TLB_VA);
+    check_queued_behind_miss(1'b1, PURGE_TLB_ALL);
+    check_answer_between_purges(1'b0);
+    check_answer_between_purges(1'b1);
+    check_held_responses(PURGE_GRANULE, 10);
+    check_held_responses(PURGE_TLB_ASID, 12);
+    check_held_responses(PURGE_TLB_ALL, 12);
+    check_purge_admission();
+    check_ack_backpressure();
+  endtask
+
+  // reset values, access rules, syndrome, enable and base during traffic
+  task automatic run_regs();
+    lookup_t request;
+    logic [31:0] data;
+    int walks_start;
+    int fetches_start;
+    cycle_limit = 30000;
+    errors_mark = errors;
+
+    reg_expect(REG_CTRL, 32'h0, "reset value");
+    reg_expect(REG_GPT_BASE_LO, 32'h0, "reset value");
+    reg_expect(REG_GPT_BASE_HI, 32'h0, "reset value");
+    reg_expect(REG_SYNDROME, 32'h0, "reset value");
+    reg_expect(REG_SYND_VA, 32'h0, "reset value");
+    read_walk_depth();
+    reg_expect(8'h18, 32'h0, "unmapped offset");
+    reg_expect(8'h7c, 32'h0, "unmapped offset");
+    reg_expect(8'hfc, 32'h0, "unmapped offset");
+
+    // write masks, read-only registers and ignored address bits
+    reg_write_word(REG_CTRL, 32'hffff_fffe);
+    reg_expect(REG_CTRL, 32'h0, "CTRL bit 0 only");
+    reg_write_word(REG_GPT_BASE_LO, 32'hffff_ffff);
+    reg_expect(REG_GPT_BASE_LO, 32'hffff_f000, "GPT_BASE_LO mask");
+    reg_write_word(REG_GPT_BASE_HI, 32'hffff_ffff);
+    reg_expect(REG_GPT_BASE_HI, 32'h0000_ffff, "GPT_BASE_HI mask");
+    reg_write_word(REG_ID, 32'h0);
+    reg_expect(REG_ID, {16'd1, 8'd16, 8'(walk_depth)}, "ID is read-only");
+    reg_write_word(REG_SYND_VA, 32'hffff_ffff);
+    reg_expect(REG_SYND_VA, 32'h0, "SYND_VA is read-only");
+    reg_write_word(REG_SYNDROME, 32'h7fff_ffff);
+    reg_expect(REG_SYNDROME, 32'h0, "SYNDROME not writable");
+    reg_write_word(8'h20, 32'hffff_ffff);
+    reg_write_word(8'hfc, 32'hffff_ffff);
+    reg_expect(8'h20, 32'h0, "unmapped offset after a write");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after unmapped writes");
+    reg_expect(REG_GPT_BASE_LO, 32'hffff_f000, "GPT_BASE_LO after unmapped writes");
+    reg_write_word(REG_GPT_BASE_LO | 8'h3, GPT_BASE_A[31:0]);
+    reg_expect(REG_GPT_BASE_LO | 8'h1, GPT_BASE_A[31:0] & 32'hffff_f000, "address bits [1:0] ignored");
+    reg_write_word(REG_GPT_BASE_HI | 8'h2, {16'h0, GPT_BASE_A[47:32]});
+    reg_expect(REG_GPT_BASE_HI, {16'h0, GPT_BASE_A[47:32]}, "address bits [1:0] ignored");
+    check(errors == errors_mark, "register-access", "reset values, masks, read-only and unmapped offsets");
+
+    // disabled, fault 6 with no walk or fetch and nothing cached
+    clear_statistics();
+    build_mixed_set(48, 9);
+    walks_start = walks_total;
+    fetches_start = fetches_total;
+    warm(0, working_size);
+    check(walks_total == walks_start && fetches_total == fetches_start && fault_count[0][FAULT_DISABLED] +
+          fault_count[1][FAULT_DISABLED] == working_size, "gpc-disabled",
+          $sformatf("%0d lookups with gpc_en 0: fault 6, %0d walks, %0d fetches", working_size, walks_total - walks_start,
+                    fetches_total - fetches_start));
+    reg_write_word(REG_CTRL | 8'h1, 32'h1);
+    reg_expect(REG_CTRL, 32'h1, "CTRL set");
+    walks_start = walks_total;
+    warm(0, working_size);
+    check(walks_total - walks_start >= working_size / 2, "disabled-not-cached",
+          $sformatf("after enabling, %0d walks for %0d earlier lookups", walks_total - walks_start, working_size));
+
+    // syndrome
+    errors_mark = errors;
+    reg_write_word(REG_SYNDROME, 32'h8000_0000);
+    syndrome_expect(0, 0, 0, 0, "syndrome clear");
+    request = make_lookup(8'h08, 20'h9_a5c3, 8'h7e, 2);
+    lookup_and_wait(1, request);
+    idle(20);
+    syndrome_expect(1, 0, FAULT_WALK_ABORT, 1, "walk abort on the data port");
+    reg_expect(REG_SYND_VA, request.va[31:0], "syndrome VA");
+    lookup_and_wait(0, make_lookup(8'h0b, 20'h0_1111, 8'h22, 0));
+    idle(20);
+    syndrome_expect(1, 1, FAULT_WALK_ABORT, 1, "overflow after a GPT abort");
+    reg_expect(REG_SYND_VA, request.va[31:0], "syndrome VA kept");
+    reg_write_word(REG_SYNDROME, 32'h0000_0000);
+    syndrome_expect(1, 1, FAULT_WALK_ABORT, 1, "writing 0 changes nothing");
+    reg_write_word(REG_SYNDROME, 32'h8000_0000);
+    syndrome_expect(0, 0, 0, 0, "syndrome cleared");
+    lookup_and_wait(0, make_lookup(8'h07, 20'h0_1234, 8'h01, 0));
+    lookup_and_wait(1, make_lookup(8'h0d, 20'h0_0001, 8'h02, 0, 3'b111));
+    lookup_and_wait(0, make_lookup(8'h0a, 20'h0_0040, 8'h20, 0));
+    idle(20);
+    syndrome_expect(0, 0, 0, 0, "faults 1, 2 and 4 not recorded");
+    request = make_lookup(8'h0b, 20'h0_2222, 8'h9d, 1);
+    lookup_and_wait(0, request);
+    idle(20);
+    syndrome_expect(1, 0, FAULT_GPT_ABORT, 0, "GPT abort on the instruction port");
+    reg_expect(REG_SYND_VA, request.va[31:0], "syndrome VA");
+    reg_write_word(REG_SYNDROME, 32'h8000_0000);
+    reg_write_word(REG_CTRL, 32'h0);
+    lookup_and_wait(0, make_lookup(8'h08, 20'h0_3333, 8'h01, 0));
+    idle(20);
+    syndrome_expect(0, 0, 0, 0, "fault 6 not recorded");
+    reg_write_word(REG_CTRL, 32'h1);
+    check(errors == errors_mark, "syndrome", "first fault 3 or 5 recorded with port and VA, overflow, RW1C clear");
+
+    // enable and base written during traffic
+    errors_mark = errors;
+    build_mixed_set(200, 9);
+    set_responders(2, 30, 2, 30, 90, 90);
+    traffic(60, 60, 0, working_size);
+    idle(400);
+    reg_write_word(REG_CTRL, 32'h0);
+    idle(200);
+    reg_write_word(REG_CTRL, 32'h1);
+    idle(200);
+    for (int round = 0; round < 3; round++) begin
+      inv_queue.push_back({PURGE_GPC_ALL, 36'h0, 16'h0, 16'h0, 2'd0});
+      reg_write_word(REG_GPT_BASE_HI, {16'h0, GPT_BASE_B[47:32]});
+      reg_write_word(REG_GPT_BASE_LO, GPT_BASE_B[31:0]);
+      idle(150);
+      inv_queue.push_back({PURGE_GPC_ALL, 36'h0, 16'h0, 16'h0, 2'd0});
+      reg_write_word(REG_GPT_BASE_LO, GPT_BASE_A[31:0]);
+      reg_write_word(REG_GPT_BASE_HI, {16'h0, GPT_BASE_A[47:32]});
+      idle(150);
+    end
+    inv_queue.push_back({PURGE_GPC_ALL, 36'h0, 16'h0, 16'h0, 2'd0});
+    reg_write_word(REG_GPT_BASE_HI, {16'h0, GPT_BASE_TOP[47:32]});
+    reg_write_word(REG_GPT_BASE_LO, GPT_BASE_TOP[31:0]);
+    idle(300);
+    reg_write_word(REG_CTRL, 32'h0);
+    inv_queue.push_back({PURGE_GPC_ALL, 36'h0, 16'h0, 16'h0, 2'd0});
+    idle(100);
+    reg_write_word(REG_CTRL, 32'h1);
+    idle(300);
+    wait_quiet("enable and base during traffic");
+    check(errors == errors_mark, "enable-and-base-in-traffic",
+          $sformatf("%0d lookups and %0d fetches across CTRL and GPT base writes", answered_total[0] + answered_total[1],
+                    fetches_total));
+  endtask
+
+  // Core reset at a fractional time inside the current clk cycle. The lookups queued in
+  // reset_lookups are offered from the first edge after the reset ends.
+  task automatic pulse_core_reset(real low_ns);
+    #(0.23);
+    rst_n = 1'b0;
+    #(low_ns / 2.0);
+    for (int port = 0; port < 2; port++)
+      while (reset_lookups[port].size() > 0) directed[port].push_front(reset_lookups[port].pop_back());
+    #(low_ns / 2.0);
+    rst_n = 1'b1;
+  endtask
+
+  // core reset alone with walks, fetches, a purge and a register access in flight
+  task automatic run_reset_core();
+    logic [31:0] data;
+    bit aborted;
+    int walks_start;
+    int acks_start;
+    int errors_start;
+    int wait_start;
+    int others;
+    bit walk_out;
+    bit fetch_out;
+    start_run(30000);
+    build_mixed_set(200, 9);
+    warm(0, 40);
+
+    // traffic until a walk, a fetch and a purge are outstanding
+    set_responders(40, 150, 40, 150, 90, 90);
+    traffic(60, 60, 0, working_size);
+    idle(200);
+    ack_ready_percent = 0;
+    purge(PURGE_TLB_VMID, '0, working_set[0].asid, working_set[0].vmid, working_set[0].sec);
+    wait_start = cycle;
+    do begin
+      @(negedge clk);
+      walk_out = 1'b0;
+      fetch_out = 1'b0;
+      for (int id = 0; id < IDS; id++) begin
+        walk_out |= walk_pending[id];
+        fetch_out |= fetch_pending[id];
+      end
+    end while (!(walk_out && fetch_out && pending_purges.size() > 0) && cycle - wait_start < 2000);
+
+    // a register write waiting for its acknowledge when the reset arrives
+    acks_start = acks_taken;
+    errors_start = errors;
+    fork
+      reg_write_word(REG_GPT_BASE_LO, GPT_BASE_B[31:0]);
+      begin
+        while (!reg_req) @(negedge clk);
+        idle(1);
+        check(walk_out && fetch_out && pending_purges.size() > 0 && !reg_ack, "reset-in-flight",
+              $sformatf("core reset with %0d walks and fetches, %0d purge and a register write outstanding",
+                        outstanding_now, pending_purges.size()));
+        reset_lookups[0].push_back(working_set[3]);
+        reset_lookups[1].push_back(working_set[4]);
+        pulse_core_reset(40.6);
+        clear_statistics();
+      end
+    join
+    ack_ready_percent = 100;
+    idle(100);
+    stop_traffic();
+    others = 0;
+    for (int code = 0; code < 16; code++)
+      if (code != int'(FAULT_DISABLED)) others += fault_count[0][code] + fault_count[1][code];
+    check(fault_count[0][FAULT_DISABLED] >= 1 && fault_count[1][FAULT_DISABLED] >= 1 && others == 0,
+          "first-lookup-after-reset", $sformatf("lookups offered from the first cycle after the reset: %0d and %0d answered with fault 6, %0d otherwise",
+                                                fault_count[0][FAULT_DISABLED], fault_count[1][FAULT_DISABLED], others));
+    reg_expect(REG_GPT_BASE_LO, GPT_BASE_B[31:0], "write carried out after the core reset");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after core reset");
+    reg_expect(REG_GPT_BASE_HI, 32'h0, "GPT_BASE_HI after core reset");
+
+    // disabled until CTRL is written again
+    walks_start = walks_total;
+    traffic(50, 50, 0, working_size);
+    idle(200);
+    wait_quiet("disabled after reset");
+    check(walks_total == walks_start, "disabled-after-reset", "no walk or fetch while gpc_en is 0 after the reset");
+    enable_block();
+
+    // DR-5, the same pages for another realm take the old ids and no old answer arrives
+    for (int i = 0; i < 60; i++) begin
+      lookup_t other;
+      other = working_set[i];
+      {other.asid, other.vmid, other.sec} = context_of(6);
+      lookup_on(i % 2, other);
+      lookup_on((i + 1) % 2, working_set[i]);
+    end
+    wait_quiet("after core reset");
+    check(errors == errors_start && acks_taken == acks_start && ids_reused_after_reset > 0, "DR-5",
+          $sformatf("%0d ids outstanding before the reset reused with correct answers, old purge never acknowledged",
+                    ids_reused_after_reset));
+
+    // a write and a read made while the core is in reset wait for its end
+    errors_mark = errors;
+    fork
+      begin
+        #(0.31);
+        rst_n = 1'b0;
+        #(60.0);
+        rst_n = 1'b1;
+      end
+      begin
+        idle(5);
+        reg_write_word(REG_GPT_BASE_HI, {16'h0, GPT_BASE_B[47:32]});
+        reg_read_word(REG_GPT_BASE_HI, data);
+        if (data !== {16'h0, GPT_BASE_B[47:32]}) fail($sformatf("write made during a core reset left %h", data));
+      end
+    join
+    check(errors == errors_mark, "register-access-during-reset",
+          "a write and a read made during a core reset acknowledged after it, with the write in place");
+
+    // acknowledge already high when the reset arrives, request lowered late
+    errors_start = errors;
+    fork
+      reg_access(1'b1, REG_CTRL, 32'h1, 8, data, aborted);
+      begin
+        while (!reg_ack) @(negedge clk);
+        pulse_core_reset(14.2);
+      end
+    join
+    idle(50);
+    reg_expect(REG_CTRL, 32'h0, "write acknowledged before the core reset is not repeated");
+    fork
+      begin
+        reg_access(1'b0, REG_ID, 32'h0, 10, data, aborted);
+        if (data !== {16'd1, 8'd16, 8'(walk_depth)}) fail($sformatf("ID read across a core reset gave %h", data));
+      end
+      begin
+        while (!reg_ack) @(negedge clk);
+        pulse_core_reset(9.4);
+      end
+    join
+    check(errors == errors_start, "reg-ack-across-core-reset",
+          "reg_ack and reg_rdata held until reg_req fell, write not repeated");
+
+    // traffic again after enabling
+    enable_block();
+    set_responders(2, 20, 2, 20);
+    traffic(50, 50, 0, working_size);
+    idle(1500);
+  endtask
+
+  // register-domain reset alone while lookups run
+  task automatic run_reset_reg();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [7:0]  target;
+    bit aborted;
+    int answered_start;
+    real delay;
+    start_run(30000);
+    build_mixed_set(120, 9);
+    set_responders(2, 30, 2, 30);
+    traffic(50, 50, 0, working_size);
+    idle(200);
+
+    errors_mark = errors;
+    for (int trial = 0; trial < 8; trial++) begin
+      target = trial % 2 == 0 ? REG_GPT_BASE_HI : REG_GPT_BASE_LO;
+      reg_read_word(target, old_value);
+      new_value = target == REG_GPT_BASE_HI ? {16'h0, ~old_value[15:0]} : {~old_value[31:12], 12'h0};
+      answered_start = answered_total[0] + answered_total[1];
+      fork
+        reg_access(1'b1, target, new_value, 0, data, aborted);
+        begin
+          while (!reg_req) @(negedge clk);
+          delay = 0.37 + 1.9 * trial;
+          #(delay);
+          rst_reg_n = 1'b0;
+          #(11.3);
+          rst_reg_n = 1'b1;
+        end
+      join
+      reg_read_word(target, data);
+      if (data !== old_value && data !== new_value)
+        fail($sformatf("write cut by the register reset left %h in %h (old %h, new %h)", data, target, old_value, new_value));
+      if (target == REG_GPT_BASE_LO) settle_base({base_value[base_committed][35:20], data[31:12]});
+      else settle_base({data[15:0], base_value[base_committed][19:0]});
+      reg_expect(REG_CTRL, 32'h1, "CTRL untouched by a cut write");
+      if (target != REG_GPT_BASE_LO)
+        reg_expect(REG_GPT_BASE_LO, {base_value[base_committed][19:0], 12'h0}, "GPT_BASE_LO untouched by a cut write");
+      if (target != REG_GPT_BASE_HI)
+        reg_expect(REG_GPT_BASE_HI, {16'h0, base_value[base_committed][35:20]}, "GPT_BASE_HI untouched by a cut write");
+      if (answered_total[0] + answered_total[1] == answered_start) fail("lookups stopped during the register reset");
+      $display("register reset %0d cut a write of %h to %h %0.2f ns after reg_req rose: reads %h", trial, new_value,
+               target, delay, data);
+    end
+    check(errors == errors_mark, "register-reset-cut-write", "8 writes cut at different points took effect whole or not at all");
+
+    // an access in the first clk_reg cycle after the reset
+    fork
+      begin
+        #(3.1);
+        rst_reg_n = 1'b0;
+        #(10.0);
+        reg_queue.push_back('{1'b0, REG_ID, 32'h0, 0});
+        reg_requested++;
+        rst_reg_n = 1'b1;
+      end
+    join
+    while (reg_result.size() < reg_requested) @(negedge clk);
+    check(reg_result[reg_requested - 1] === {16'd1, 8'd16, 8'(walk_depth)} && !reg_aborted[reg_requested - 1],
+          "register-access-after-reset", $sformatf("ID read in the first cycle after the reset gave %h",
+                                                   reg_result[reg_requested - 1]));
+    enable_block();
+    idle(500);
+  endtask
+
+  task automatic check_port_independence();
+    int accepted_start;
+    int answered_start;
+    int start;
+    real rate;
+    build_resident_set(48);
+    warm(0, working_size);
+    rsp_ready_percent[1] = 0;
+    accepted_start = accepted_total[1];
+    for (int i = 0; i < 24; i++) lookup_on(1, working_set[i]);
+    pick_low[0] = 0;
+    pick_high[0] = working_size;
+    lookup_rate[0] = 100;
+    idle(100);
+    answered_start = answered_total[0];
+    start = cycle;
+    idle(300);
+    rate = real'(answered_total[0] - answered_start) / real'(cycle - start);
+    check(accepted_total[1] - accepted_start == QUEUE_DEPTH && !dtlb_req_ready && rate >= 0.97, "queue-full",
+          $sformatf("data port stalled: %0d accepted, req_ready %b, instruction port %0.3f hits per cycle",
+                    accepted_total[1] - accepted_start, dtlb_req_ready, rate));
+    rsp_ready_percent[1] = 100;
+    wait_quiet("queue full");
+  endtask
+
+  task automatic check_request_stall(bit walk_side);
+    int answered_start;
+    int start;
+    real rate;
+    lookup_t miss;
+    do miss = make_lookup(8'h0d, 20'h8_0000 + 20'(rand_below(4096)), 8'(rand64()), 5);
+    while (fetches_of(descriptor_index_of(miss)) != 0 || walks_of(miss) != 0 || !walk_now(miss).perm[0]);
+    if (walk_side) ptw_ready_percent = 0;
+    else gpt_ready_percent = 0;
+    pick_low[0] = 0;
+    pick_high[0] = working_size;
+    lookup_rate[0] = 100;
+    lookup_on(1, miss);
+    idle(100);
+    answered_start = answered_total[0];
+    start = cycle;
+    idle(300);
+    rate = real'(answered_total[0] - answered_start) / real'(cycle - start);
+    check((walk_side ? ptw_req_valid : gpt_req_valid) && rate >= 0.97,
+          walk_side ? "ptw-stall" : "gpt-stall",
+          $sformatf("request held for 300 cycles, instruction port %0.3f responses per cycle", rate));
+    ptw_ready_percent = 100;
+    gpt_ready_percent = 100;
+    wait_quiet("request stall");
+  endtask
+
+  // every response channel stalled, payloads held, no lost or repeated beat
+  task automatic run_backpressure();
+    start_run(30000);
+    check_port_independence();
+    check_request_stall(1'b1);
+    check_request_stall(1'b0);
+
+    // single-cycle gaps in rsp_ready
+    errors_mark = errors;
+    build_resident_set(64);
+    warm(0, working_size);
+    no_repeat = '{1'b1, 1'b1};
+    rsp_ready_percent = '{50, 50};
+    traffic(100, 100, 0, working_size);
+    idle(800);
+    rsp_ready_percent = '{20, 95};
+    idle(400);
+    no_repeat = '{1'b0, 1'b0};
+    wait_quiet("ready gaps");
+    check(errors == errors_mark, "DR-9", "responses under random rsp_ready gaps: each beat once, payload held while waiting");
+
+    // everything stalled at random, with misses and purges
+    errors_mark = errors;
+    build_mixed_set(200, 12);
+    set_responders(2, 80, 2, 60, 40, 40);
+    rsp_ready_percent = '{40, 60};
+    ack_ready_percent = 30;
+    traffic(60, 60, 0, working_size);
+    repeat (12) begin
+      idle(200);
+      inv_queue.push_back(random_purge());
+    end
+    wait_quiet("random stalls");
+    check(errors == errors_mark, "channel-rules", "all channels stalled at random, payloads held, no beat lost or repeated");
+  endtask
+
+  // Every TLB set filled with four pages and every GPC set with two descriptors, read back
+  // as hits, purged, and read again with fresh walks and fetches.
+  task automatic run_capacity();
+    lookup_t request;
+    lookup_t gpc_page [16];
+    logic [7:0] region;
+    logic [2:0] seen_offsets;
+    int found;
+    int walks_start;
+    int fetches_start;
+    bit used [8];
+    start_run(40000);
+    set_responders(2, 8, 2, 8);
+    purge_and_wait(PURGE_TLB_ALL);
+
+    // four pages in each of the 256 TLB sets, one VMID and state, three ASIDs
+    working_clear();
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 256; set++)
+        void'(working_add(make_lookup(8'h10, 20'h3_0000 + 20'(way * 4099 + set * 7), 8'(set), way == 3 ? 7 : way % 2)));
+    walks_start = walks_total;
+    warm(0, working_size);
+    check(walks_total - walks_start == 1024, "tlb-fill", $sformatf("1,024 pages took %0d walks", walks_total - walks_start));
+    walks_start = walks_total;
+    warm(0, working_size);
+    check(walks_total == walks_start, "tlb-capacity", $sformatf("1,024 resident pages read again with %0d walks",
+                                                               walks_total - walks_start));
+    purge_and_wait(PURGE_TLB_VMID, '0, 16'h0, working_set[0].vmid, working_set[0].sec);
+    walks_start = walks_total;
+    warm(0, working_size);
+    check(walks_total - walks_start == 1024, "tlb-purge-every-set",
+          $sformatf("after a purge by VMID the 1,024 pages took %0d walks", walks_total - walks_start));
+
+    // eight 2 MB pages in each of two regions whose descriptors cover every GPC set once
+    purge_and_wait(PURGE_TLB_ALL);
+    found = 0;
+    for (int pool = 0; pool < 2; pool++) begin
+      region = pool == 0 ? 8'h04 : 8'h0a;
+      for (int i = 0; i < 8; i++) used[i] = 1'b0;
+      for (int candidate = 0; candidate < 4000 && found < 8 * (pool + 1); candidate++) begin
+        request = make_lookup(region, 20'h6_0000 + 20'(candidate * 2), 8'h00, 0);
+        seen_offsets = walk_now(request).pa[11:9];
+        if (!used[seen_offsets]) begin
+          used[seen_offsets] = 1'b1;
+          gpc_page[found] = request;
+          found++;
+        end
+      end
+    end
+    if (found != 16) fail($sformatf("bench: found %0d of 16 pages for the GPC sets", found));
+    working_clear();
+    for (int page = 0; page < 16; page++)
+      for (int chunk = 0; chunk < 32; chunk++) begin
+        request = gpc_page[page];
+        request.va[8:0] = {chunk[4:0], 4'(page)};
+        void'(working_add(request));
+      end
+    purge_and_wait(PURGE_GPC_ALL);
+    fetches_start = fetches_total;
+    warm(0, working_size);
+    check(fetches_total - fetches_start == 512, "gpc-fill", $sformatf("512 descriptors took %0d fetches",
+                                                                    fetches_total - fetches_start));
+    walks_start = walks_total;
+    fetches_start = fetches_total;
+    warm(0, working_size);
+    check(walks_total == walks_start && fetches_total == fetches_start, "gpc-capacity",
+          $sformatf("512 resident descriptors read again with %0d fetches", fetches_total - fetches_start));
+    purge_and_wait(PURGE_GPC_ALL);
+    fetches_start = fetches_total;
+    warm(0, working_size);
+    check(fetches_total - fetches_start == 512, "gpc-purge-every-set",
+          $sformatf("after a GPC purge the 512 descriptors took %0d fetches", fetches_total - fetches_start));
+  endtask
+
+  // everything at once
+  task automatic run_random();
+    int next_purge;
+    start_run(30000);
+    build_mixed_set(300, 12);
+    for (int phase = 0; phase < 4; phase++) begin
+      set_responders(1, rand_range(5, 150), 1, rand_range(5, 100), rand_range(40, 100), rand_range(40, 100));
+      rsp_ready_percent[0] = rand_range(50, 100);
+      rsp_ready_percent[1] = rand_range(50, 100);
+      ack_ready_percent = rand_range(30, 100);
+      walk_pa_mode = 3;
+      traffic(rand_range(20, 100), rand_range(20, 100), 0, working_size);
+      next_purge = cycle + rand_range(50, 300);
+      repeat (1500) begin
+        @(negedge clk);
+        if (cycle >= next_purge) begin
+          inv_queue.push_back(random_purge());
+          next_purge = cycle + rand_range(50, 400);
+        end
+      end
+    end
+    wait_quiet("random");
+  endtask
+
+  initial begin
+    longint unsigned seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    for (int i = 0; i < test_name.len(); i++) seed = mix(seed ^ 64'(test_name.getc(i)));
+    rng_seed(seed);
+    model_init();
+    ctrl_value.push_back(1'b0);
+    base_value.push_back('0);
+    for (int port = 0; port < 2; port++) for (int code = 0; code < 16; code++) fault_count[port][code] = 0;
+    for (int id = 0; id < IDS; id++) begin
+      id_busy[id] = 1'b0;
+      walk_pending[id] = 1'b0;
+      fetch_pending[id] = 1'b0;
+    end
+
+    // both resets at power-up, released apart at fractional times
+    #(0.3);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(17.45);
+    rst_reg_n = 1'b1;
+    #(6.2);
+    rst_n = 1'b1;
+    @(negedge clk);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "misses": run_misses();
+      "gpc": run_gpc();
+      "purge": run_purge();
+      "regs": run_regs();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      "capacity": run_capacity();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    wait_quiet("end of run");
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+    $finish;
+  end
