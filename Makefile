@@ -1,0 +1,138 @@
+# Smiltene-TLB build
+
+include flow/config.mk
+-include model/model.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON := $(or $(PYTHON_EXE),python3)
+OPENROAD := openroad -no_init -exit
+HASHES := $(RESULTS)/hashes
+LOGS := $(RESULTS)/logs
+
+export SDC_FILE := constraints/smiltene_tlb.sdc
+design = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)") or []))')
+export RTL_FILES := $(call design,files)
+export RTL_INC := $(call design,inc)
+export RTL_DEFINES := $(call design,defines)
+
+.PHONY: all kit synth floorplan scan_swap pdn place stitch placed picture ci-flow \
+        check-stack check-floorplan sources early clean FORCE
+.DELETE_ON_ERROR:
+
+all: placed picture
+
+# Stages run again when the content of an input changes. Each input file has
+# a hash file that is rewritten only when the hash differs, and each stage
+# has a list of its settings that is rewritten only when a value differs.
+hashed = $(foreach file,$(1),$(HASHES)/$(file:/%=abs/%).sha256)
+
+$(HASHES)/abs/%.sha256: /% FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(HASHES)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+define settings
+$(HASHES)/settings/$(1).txt: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+VIEWS := DESIGN_NAME THREADS MODE TECH_LEF LAYER_RC CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DONT_USE \
+  ROUTING_LAYERS CLOCK_LAYERS
+$(eval $(call settings,kit,PLATFORM_DIR CELL_LEFS MACRO_LEFS))
+$(eval $(call settings,synth,DESIGN_NAME RTL_FILES RTL_INC RTL_DEFINES MACROS MACRO_LIBS SYNTH_VT SYNTH_LIBS \
+  SYNTH_FLOP_LIB SYNTH_DONT_USE SYNTH_PERIOD_PS SYNTH_DRIVER SYNTH_LOAD_FF TIE_LOW TIE_HIGH PASS_BUFFER ADDER_MAP))
+$(eval $(call settings,floorplan,$(VIEWS) PLATFORM_DIR FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_DIE SITE \
+  TAP_CELL TAP_DISTANCE MACRO_HALO MACRO_CHANNEL MACRO_ROW PIN_LAYER_H PIN_LAYER_V PINS_NORTH PINS_SOUTH PINS_WEST \
+  PIN_SPAN_NORTH PIN_SPAN_SOUTH))
+$(eval $(call settings,scan_swap,$(VIEWS)))
+$(eval $(call settings,pdn,$(VIEWS) MACRO_HALO))
+$(eval $(call settings,place,$(VIEWS) PORT_BUFFER PLACE_DENSITY MAX_FANOUT PIN_LAYER_H PIN_LAYER_V PINS_NORTH PINS_SOUTH \
+  PINS_WEST PIN_SPAN_NORTH PIN_SPAN_SOUTH))
+$(eval $(call settings,stitch,$(VIEWS) PORT_BUFFER SCAN_CHAINS SCAN_REGISTER_CHAIN SCAN_CORE_CLOCK SCAN_REGISTER_CLOCK))
+$(eval $(call settings,legalize,$(VIEWS) MAX_FANOUT SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
+
+STAGE_INPUTS := flow/open.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(TECH_LEF) $(LAYER_RC)
+
+# A stage's tool runs with its log in $(LOGS); on failure the log's end is
+# shown. Each run's time goes into $(LOGS)/times.txt.
+run = mkdir -p $(LOGS) && start=$$SECONDS && { $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }; } \
+  && echo "$(2) $$((SECONDS - start)) s" >> $(LOGS)/times.txt
+
+# Reduced technology
+kit: $(TECH_LEF)
+$(TECH_LEF) $(LAYER_RC) $(KIT)/asap7.lyt &: $(call hashed,scripts/stack_layers.tcl) $(HASHES)/settings/kit.txt
+	$(call run,tclsh scripts/stack_layers.tcl -platform $(PLATFORM_DIR) -out $(KIT) \
+	  -lefs "$(CELL_LEFS) $(MACRO_LEFS)",0_kit)
+
+check-stack: $(TECH_LEF)
+	tclsh scripts/check_stack.tcl $(PLATFORM_DIR) $(KIT)/check
+
+# Synthesis
+synth: $(RESULTS)/1_synth.v
+$(RESULTS)/1_synth.v: $(call hashed,flow/synth.tcl design.json $(RTL_FILES) \
+    $(foreach dir,$(RTL_INC),$(wildcard $(dir)/*))) $(HASHES)/settings/synth.txt
+	$(call run,yosys -c flow/synth.tcl,1_synth)
+	cp $@ $(RESULTS)/synth.v
+	@cat $(RESULTS)/reports/synth_cells.txt
+
+# Floorplan, scan swap, power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(call hashed,flow/floorplan.tcl $(STAGE_INPUTS) $(RESULTS)/1_synth.v) \
+    $(HASHES)/settings/floorplan.txt
+	$(call run,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
+
+scan_swap: $(RESULTS)/3_scan_swap.odb
+$(RESULTS)/3_scan_swap.odb: $(call hashed,flow/scan_swap.tcl $(STAGE_INPUTS) $(RESULTS)/2_floorplan.odb) \
+    $(HASHES)/settings/scan_swap.txt
+	$(call run,$(OPENROAD) flow/scan_swap.tcl,3_scan_swap)
+
+pdn: $(RESULTS)/4_pdn.odb
+$(RESULTS)/4_pdn.odb: $(call hashed,flow/pdn.tcl $(STAGE_INPUTS) $(RESULTS)/3_scan_swap.odb) \
+    $(HASHES)/settings/pdn.txt
+	$(call run,$(OPENROAD) flow/pdn.tcl,4_pdn)
+
+# Placement, scan stitch, repair
+place: $(RESULTS)/5_gpl.odb
+$(RESULTS)/5_gpl.odb: $(call hashed,flow/place.tcl $(STAGE_INPUTS) $(RESULTS)/4_pdn.odb) \
+    $(HASHES)/settings/place.txt
+	$(call run,$(OPENROAD) flow/place.tcl,5_gpl)
+
+stitch: $(RESULTS)/6_stitch.odb
+$(RESULTS)/6_stitch.odb: $(call hashed,flow/scan_stitch.tcl $(STAGE_INPUTS) $(RESULTS)/5_gpl.odb) \
+    $(HASHES)/settings/stitch.txt
+	$(call run,$(OPENROAD) flow/scan_stitch.tcl,6_stitch)
+
+placed: $(RESULTS)/7_placed.odb
+$(RESULTS)/7_placed.odb $(RESULTS)/7_placed.def &: $(call hashed,flow/legalize.tcl $(STAGE_INPUTS) \
+    $(RESULTS)/6_stitch.odb) $(HASHES)/settings/legalize.txt
+	$(call run,$(OPENROAD) flow/legalize.tcl,7_placed)
+	@cat $(RESULTS)/reports/placed.txt
+
+picture: $(RESULTS)/7_placed.png
+$(RESULTS)/7_placed.png: $(call hashed,scripts/layout_picture.py $(RESULTS)/7_placed.def $(KIT)/asap7.lyt)
+	$(call run,klayout -zz -r scripts/layout_picture.py -rd layout=$(RESULTS)/7_placed.def \
+	  -rd lyt=$(KIT)/asap7.lyt -rd out=$@,picture)
+
+# Floorplan and scan targets, on the placed design
+CHECK_ODB ?= $(RESULTS)/7_placed.odb
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The flow as far as CI takes it, with the early sign-off run
+ci-flow: placed check-floorplan early
+
+# Package feed points for signoff, from the grid
+sources: $(RESULTS)/4_pdn.odb
+	$(OPENROAD) scripts/power_sources.tcl
+
+early: $(RESULTS)/7_placed.odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/7_placed.odb
+
+clean:
+	rm -rf $(RESULTS) $(KIT)

@@ -1,0 +1,109 @@
+# Smiltene-TLB flow settings, by stage
+
+export DESIGN_NAME := smiltene_tlb
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export RESULTS := build/smiltene_tlb
+export KIT := build/kit
+export THREADS := 4
+export MODE := func
+
+# Kit
+#
+# The reduced technology LEF, layer RC and layer map come from the stack
+# script. Cell and macro views are used in place.
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export VT_TAGS := L R SL
+export TECH_LEF := $(KIT)/asap7_tech_1x_201209.lef
+export LAYER_RC := $(KIT)/setRC.tcl
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACROS := fakeram_256x64 fakeram7_256x32
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+cell_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz)
+export SLOW_LIBS := $(call cell_libs,$(VT_TAGS),SS)
+export FAST_LIBS := $(call cell_libs,$(VT_TAGS),FF)
+
+# The platform bars the fractional-drive cells to ease congestion. DFFHQx4
+# has no scan twin.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# Synthesis
+#
+# Flops come from the first threshold named, and SLVT is left to timing
+# repair so that its share stays small.
+export SYNTH_VT := L R
+export SYNTH_LIBS := $(call cell_libs,$(SYNTH_VT),SS)
+export SYNTH_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))VT_SS_nldm_220123.lib
+export SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
+export SYNTH_PERIOD_PS := 1000
+export SYNTH_DRIVER := BUFx2_ASAP7_75t_$(firstword $(SYNTH_VT))
+# About four BUFx2 inputs
+export SYNTH_LOAD_FF := 3.9
+export TIE_LOW := TIELOx1_ASAP7_75t_$(firstword $(SYNTH_VT)) L
+export TIE_HIGH := TIEHIx1_ASAP7_75t_$(firstword $(SYNTH_VT)) H
+export PASS_BUFFER := BUFx2_ASAP7_75t_$(firstword $(SYNTH_VT)) A Y
+export ADDER_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Floorplan
+#
+# The core holds the scan netlist at the starting utilization, as a 5:1
+# strip. FLOOR_DIE fixes the outline (x0 y0 x1 y1 in um) once the RTL is
+# frozen; while it is empty the outline follows the latest synthesis.
+export FLOOR_UTILIZATION := 0.50
+export FLOOR_ASPECT := 5.0
+export FLOOR_MARGIN := 2.16
+export FLOOR_DIE :=
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE := 25
+export MACRO_HALO := 2.0
+export MACRO_CHANNEL := 15.0
+
+# Macro row, west to east, as instance-name patterns (Tcl regexp) with the
+# orientation of each macro. Tag macros are mirrored so that their pins face
+# the way's channel.
+export MACRO_ROW := \
+  {tlb_way[^0-9]*0[^0-9].*tag_ram MY} {tlb_way[^0-9]*0[^0-9].*data_ram R0} \
+  {tlb_way[^0-9]*1[^0-9].*tag_ram MY} {tlb_way[^0-9]*1[^0-9].*data_ram R0} \
+  {gpc_way[^0-9]*0[^0-9].*tag_ram MY} {gpc_way[^0-9]*0[^0-9].*descriptor_ram R0} \
+  {gpc_way[^0-9]*1[^0-9].*tag_ram MY} {gpc_way[^0-9]*1[^0-9].*descriptor_ram R0} \
+  {tlb_way[^0-9]*2[^0-9].*tag_ram MY} {tlb_way[^0-9]*2[^0-9].*data_ram R0} \
+  {tlb_way[^0-9]*3[^0-9].*tag_ram MY} {tlb_way[^0-9]*3[^0-9].*data_ram R0}
+
+# Pins by edge, as port-name patterns. Lookup and memory-side ports sit over
+# the centre on spans of the given width (um).
+export PIN_LAYER_H := M4
+export PIN_LAYER_V := M5
+export PINS_NORTH := itlb_* dtlb_*
+export PINS_SOUTH := ptw_* gpt_* inv_*
+export PINS_WEST := clk clk_reg rst_n rst_reg_n scan_* test_mode reg_*
+export PIN_SPAN_NORTH := 140
+export PIN_SPAN_SOUTH := 180
+
+# Scan
+export SCAN_CHAINS := 8
+export SCAN_REGISTER_CHAIN := 7
+export SCAN_CORE_CLOCK := clk
+export SCAN_REGISTER_CLOCK := clk_reg
+
+# Routing layers, which the placer's congestion estimate uses too
+export ROUTING_LAYERS := M2-M7
+export CLOCK_LAYERS := M4-M7
+
+# Placement
+export PORT_BUFFER := BUFx2_ASAP7_75t_$(firstword $(SYNTH_VT))
+export PLACE_DENSITY := 0.62
+export MAX_FANOUT := 24
+export SETUP_MARGIN_PS := 0
+export HOLD_MARGIN_PS := 10
+
+# Setup repair covers this share of the failing endpoints, in at most this
+# many moves (-1 for no limit), so that a short run can bound its time.
+export SETUP_REPAIR_PCT := 100
+export SETUP_REPAIR_MOVES := 1000

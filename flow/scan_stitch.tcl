@@ -1,0 +1,184 @@
+# Scan stitch by location after global placement
+
+source flow/open.tcl
+open_stage $results/5_gpl.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set register_chain $::env(SCAN_REGISTER_CHAIN)
+
+# The net on the core side of a port's buffer. A scan input that drove
+# nothing before stitching gets its port buffer here.
+proc inner_net {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { utl::error FLW 40 "no port $port" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} { return [$output getNet] }
+    }
+    if {[llength $loads]} { return $net }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] input_$port]
+    [$buffer findITerm A] connect $net
+    set inner [odb::dbNet_create $block ${port}_buffered]
+    [$buffer findITerm Y] connect $inner
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $inner
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine through 4 um columns, east along the north half and back west
+# along the south half
+proc loop_order {flops middle column} {
+    set north {}
+    set south {}
+    foreach inst $flops {
+        lassign [location $inst] x y
+        set band [expr {int($x / $column)}]
+        if {$y >= $middle} {
+            lappend north [list $band [expr {$band % 2 ? -$y : $y}] $inst]
+        } else {
+            lappend south [list [expr {-$band}] [expr {$band % 2 ? $y : -$y}] $inst]
+        }
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $north]] {
+        lappend order [lindex $entry 2]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $south]] {
+        lappend order [lindex $entry 2]
+    }
+    return $order
+}
+
+# Flops by domain
+set domains [dict create $::env(SCAN_CORE_CLOCK) {} $::env(SCAN_REGISTER_CLOCK) {}]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set domain [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $domain]} {
+        utl::error FLW 41 "scan flop [$inst getName] is clocked from '$domain'"
+    }
+    dict lappend domains $domain $inst
+}
+
+# Chains
+#
+# Chains 0 to 6 share the clk flops in balanced slices from west to east, and
+# chain 7 takes the clk_reg flops, so no chain crosses a domain. Each chain
+# loops through its slice, so that it starts and ends near the west edge where
+# the scan pins are.
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set column [expr {4 * $dbu}]
+set chains {}
+set core_flops [lsort -integer -index 0 [lmap inst [dict get $domains $::env(SCAN_CORE_CLOCK)] {
+    list [lindex [location $inst] 0] $inst
+}]]
+set core_chains [expr {$chain_count - 1}]
+set total [llength $core_flops]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain == $register_chain} {
+        set domain $::env(SCAN_REGISTER_CLOCK)
+        set members [dict get $domains $domain]
+    } else {
+        set domain $::env(SCAN_CORE_CLOCK)
+        set slice [expr {$chain < $register_chain ? $chain : $chain - 1}]
+        set first [expr {$slice * $total / $core_chains}]
+        set last [expr {($slice + 1) * $total / $core_chains - 1}]
+        set members [lmap entry [lrange $core_flops $first $last] { lindex $entry 1 }]
+    }
+    if {![llength $members]} { utl::error FLW 42 "scan chain $chain is empty" }
+    set order [loop_order $members $middle $column]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {[may_end_chain [lindex $order $index] $domain]} break
+    }
+    if {$index < 0} { utl::error FLW 43 "no flop may end scan chain $chain" }
+    set tail [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $tail]]
+    lappend chains [list $chain $domain $order]
+}
+
+# Wiring
+set enable [inner_net scan_en]
+foreach entry $chains {
+    lassign $entry chain domain order
+    set previous [inner_net scan_in\[$chain\]]
+    foreach inst $order {
+        [$inst findITerm SE] connect $enable
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block scan_[$inst getName]]
+            $output connect $previous
+        }
+    }
+
+    # The RTL ties scan_out low, and the chain's last flop takes the tie's place.
+    set bterm [$block findBTerm scan_out\[$chain\]]
+    set net [$bterm getNet]
+    set load NULL
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { utl::error FLW 44 "scan_out\[$chain\] has no driver" }
+        set source [$driver getInst]
+        if {![is_buffer $source]} break
+        set load [input_of $source]
+        set net [$load getNet]
+    }
+    if {![string match TIE* [[$source getMaster] getName]]} {
+        utl::error FLW 45 "scan_out\[$chain\] is driven by [$source getName], not by a tie cell"
+    }
+    if {$load ne "NULL"} {
+        $load disconnect
+        $load connect $previous
+    } else {
+        $bterm disconnect
+        $bterm connect $previous
+    }
+}
+
+# Ties left without loads
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+}
+
+# Chain list for the shift test, and lengths
+set report [open $results/reports/scan_chains.txt w]
+foreach entry $chains {
+    lassign $entry chain domain order
+    puts $report "chain $chain $domain [llength $order]"
+    foreach inst $order {
+        puts $report "  [$inst getName]"
+    }
+}
+close $report
+foreach entry $chains {
+    lassign $entry chain domain order
+    utl::info FLW 46 "scan chain $chain on $domain: [llength $order] flops, ends at [[lindex $order end] getName]"
+}
+
+require_constrained scan_stitch
+save_stage $results/6_stitch.odb
