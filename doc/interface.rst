@@ -75,7 +75,10 @@ code   name              cause
 8-15   reserved          never returned
 =====  ================  ======================================================
 
-When ``fault`` is not 0, ``pa`` and ``attr`` are 0.
+When ``fault`` is not 0, ``pa`` and ``attr`` are 0. Where several faults
+apply, the first in this order is returned: 6, 7 from the translation cache,
+1 or 3, 2, 7 from the GPC, 5, 4. A lookup refused with fault 2 is not looked
+up in the GPC and starts no descriptor fetch.
 
 Granule protection fields. A GPT descriptor is 64 bits and covers 64 KB of
 physical address space, one 4-bit field for each 4 KB granule. Field ``i``
@@ -149,7 +152,8 @@ signal                dir  width  meaning
 ====================  ===  =====  ==============================================
 
 Responses may return in any order and at any latency. An ``id`` is not used
-again until its response has been taken. A response whose ``id`` has no
+again until its response has been taken. On an answer with ``ptw_rsp_fault``
+not 0, the other payload fields are ignored. A response whose ``id`` has no
 outstanding walk is a protocol error of the walker, and its effect is not
 defined. The block uses only the PA bits at and above the page size, so the
 walker may return either the page's base or the requested 4 KB page.
@@ -220,7 +224,8 @@ acknowledge, because the acknowledge can wait for them.
 A purge stops new lookups, fills and replays from entering the pipeline until
 the purge's own operations have passed through it, which takes about 260
 cycles for a purge that visits every TLB set and a few cycles otherwise.
-Lookups are still accepted into the port buffers and response queues meanwhile.
+Each port's two-entry input buffer still accepts lookups meanwhile, and
+further lookups wait with ``req_ready`` low until admission reopens.
 Admission reopens before the acknowledge, so an acknowledge held back by
 ``inv_ack_ready`` low never stops lookups.
 
@@ -263,7 +268,10 @@ The syndrome records the first lookup answered with fault 3, 5 or 7 while
 ``SYNDROME.valid`` is 0. A later such answer while it is 1 sets the overflow
 bit only. Writing 1 to bit 31 clears valid and overflow. Translation,
 permission, granule and disabled faults are ordinary results and are not
-recorded.
+recorded. The fault code, the port and ``SYND_VA`` keep their values after a
+clear until the next record. Writes to other bits of ``SYNDROME`` are
+ignored. When both ports record in the same cycle, the instruction port's
+answer is taken as the first.
 
 While ``CTRL.gpc_en`` is 0, which it is after every core reset, each lookup is
 answered with fault 6. No walk and no descriptor fetch is started for it, and
@@ -281,7 +289,8 @@ Both resets are asynchronous, active low, and synchronized inside the block.
 A core reset (``rst_n`` low) clears both caches, the outstanding table, the
 purge queue, the response queues and the registers. While it is low, and for a
 few cycles after it rises, every ready and valid output of the core domain is
-low. Walk, fetch and purge transactions that were in flight are abandoned, and
+low. Each ready output that is high when idle is high again at most 8 cycles
+after ``rst_n`` rises. Walk, fetch and purge transactions that were in flight are abandoned, and
 the partners on those ports, which share ``rst_n``, must abandon theirs, so no
 response with an old ``id`` and no old acknowledge is expected. A register
 request that has not been acknowledged waits, with ``reg_ack`` low, and is
@@ -319,8 +328,8 @@ slot until an entry retires, so while the table is full and no walk returns,
 the other port's hits run at the full rate of one a cycle. The lookup slot of
 each cycle goes first to purge operations, then to fills, then to replays of
 waiting lookups, and the rest is shared round-robin between the ports. One
-port's misses can use at most three quarters of the entries, so the other
-port's misses always find one.
+port's misses can use at most three quarters of the entries (rounded down),
+so the other port's misses always find one.
 
 Same-set fills. Two answers written to one full set in consecutive cycles go to
 different ways.
@@ -341,6 +350,27 @@ with its payload unchanged, fills its queue, and then drops its ``req_ready``.
 ``ptw_req_ready`` or ``gpt_req_ready`` low holds the request unchanged, and
 hits continue. ``inv_ack_ready`` low holds the acknowledge, and the next purge
 waits behind it.
+
+Replacement
+-----------
+
+The translation cache has 256 sets of 4 ways, and a translation is stored in
+the set given by VA[19:12]. The GPC has 256 sets of 2 ways, and a descriptor
+is stored in the set given by PA[23:16]. A fill takes the lowest-numbered
+invalid way of its set. With no invalid way, the translation cache takes the
+way that a 3-bit tree pseudo-LRU state ``p`` points to: way ``{1, p[2]}`` if
+``p[0]`` is 1, else way ``{0, p[1]}``. Every hit of a lookup in the
+translation cache, whatever its fault, and every fill, updates ``p`` for its
+way ``w`` so that it points away from ``w``: ``p[0]`` becomes ``~w[1]``, and
+``p[2]`` (if ``w[1]`` is 1) or ``p[1]`` (if it is 0) becomes ``~w[0]``. The
+GPC keeps one LRU bit a set, which names the way not used last, and every
+GPC hit and fill sets it to the other way. Both states are 0 after a core
+reset and are not changed by purges.
+
+A lookup is a hit for this purpose when it is answered from the cache, not
+when it is answered from a walk or a fetch. The order holds for accesses that
+are spaced so that each one's answer has transferred before the next is
+accepted. Close together, the updates follow the pipeline order.
 
 Scan
 ----
