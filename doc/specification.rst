@@ -13,7 +13,7 @@ port holds the enable, the GPT base and an error syndrome.
 Everything the block shows at its ports and registers is fixed by the
 interface specification, and the RTL in ``rtl/`` is built as described here.
 The top level is ``smiltene_tlb`` with one parameter, ``WALK_DEPTH``, the
-number of outstanding table entries (16 by default, 8 to 24 allowed).
+number of outstanding table entries (8 by default, 8 to 24 allowed).
 
 The core of the design is one pipeline of seven stages, S1 to S7, that never
 stalls. Every operation (op) enters it at S1 through one arbiter, and every
@@ -52,7 +52,7 @@ register_bridge       1          ``clk_reg`` handshake, crossing into ``clk``
 config_regs           1          ``CTRL``, ``GPT_BASE``, ``SYNDROME`` and ``SYND_VA``
 sram_256x64           10         wrapper of ``fakeram_256x64``
 sram_256x32           2          wrapper of ``fakeram7_256x32``
-clock_gate            120        wrapper of ``ICGx1_ASAP7_75t_R``
+clock_gate            96         wrapper of ``ICGx1_ASAP7_75t_R``
 sync_cell             2          two-flop synchronizer with a synchronous clear
 reset_sync            4          reset synchronizer
 ====================  =========  ======================================================
@@ -104,11 +104,14 @@ A      port buffer entry                  request registered at the boundary
 S1     S1 op record, the eight TLB        arbiter grant, set index VA[19:12] to the TLB
        macros                             macros (a TLB fill writes its victim), valid
                                           and PLRU of a filled way set
-S2     channel capture of tag and data,   valid bits of the S1 set read from flops, macro
-       copy of the compare fields in      outputs captured in each way channel
-       each channel, S2 record
-S3     per-way hit, purge hit and masked  tag, ASID or global, VMID, security state and
-       translation, S3 record             valid compared in each channel
+S2     channel capture of tag and data,   valid bits of the S1 set selected within each
+       copy of the compare fields in      group of 16 sets, macro outputs captured in
+       each channel, S2 record, valid     each way channel
+       bits of 16 candidate sets
+S3     per-way hit, purge hit and masked  valid bits of the S2 set picked from the 16
+       translation, S3 record             candidates, tag, ASID or global, VMID,
+                                          security state and valid compared in each
+                                          channel
 S4     merged translation, hit, conflict  OR of the four ways, hit count, permission
        and permission flags               check, PLRU of a hit and valid clears of a
                                           purge op written at the edge
@@ -117,9 +120,10 @@ S5     S5 record, the four GPC macros     TLB result sorted out (below), PA[23:1
                                           miss matched against the outstanding table
 S6     GPC channel capture, S6 record     valid bits of the S5 set read from flops, GPC
                                           outputs captured
-S7     output register and queue slot,    GPC compare, descriptor select, granule field
-       outstanding table                  check, fault code, a GPC miss matched against
-                                          the outstanding table, queue slot updated
+S7     output register and queue slot,    GPC compare, granule field of each way checked
+       outstanding table                  beside it, fault code, a GPC miss matched
+                                          against the outstanding table, queue slot
+                                          updated
 =====  =================================  ================================================
 
 The macro outputs are only defined in the cycle after a read, because the
@@ -233,14 +237,36 @@ lookup of VA[20:12] = V, is stored with PA[47:12] = {P, V}. Other 4 KB pages of
 the same 2 MB page are other fragments, each walked and filled on its own.
 
 Valid bits and replacement state are flops: four valid bits and three tree-PLRU
-bits per TLB set, two valid bits and one LRU bit per GPC set. The victim is the
-lowest invalid way, else the PLRU (LRU) way. The TLB victim of the next fill is
-registered a cycle before the fill can be granted, from the fill candidate's
-set. A fill sets its way's valid bit and makes it most recently used at its own
-write edge, and fills are at least three cycles apart, so two fills to one full
-set in a row always see each other and pick different ways. A TLB hit updates
-the PLRU at S4, a GPC hit updates the LRU bit at S7, and a fill wins when both
-land on one set in the same cycle.
+bits per TLB set, two valid bits and one LRU bit per GPC set. The TLB sets are
+clock gated in 16 groups of 16, and every read of them takes two steps. The
+first step selects the member set (index bits 3:0) in each group and registers
+16 candidates, and the second picks the group (index bits 7:4) from those
+registers. The 1,024 valid flops are spread along the whole strip, so a single
+selection in one cycle does not meet timing. For the S1 set the second step
+sits in the S2 cycle beside the tag compare, and its result only enters the
+final AND of the hit. Both steps read the flops as they were in the S1 cycle,
+so no update needs a bypass.
+
+The victim is the lowest invalid way, else the PLRU (LRU) way. The first step
+of the TLB victim read takes the set of the entry being loaded into the fill
+candidate register, and the second step registers the victim a cycle later,
+when the candidate becomes grantable. Both steps repeat in every cycle while
+the candidate waits, so the victim follows later hits and purges. A fill sets
+its way's valid bit and makes it most recently used at its own write edge, and
+fills are at least three cycles apart, so two fills to one full set in a row
+always see each other and pick different ways. A TLB hit updates the PLRU at
+S4, a GPC hit updates the LRU bit at S7, and a fill wins when both land on one
+set in the same cycle. A TLB hit writes only the two PLRU bits on the path to
+its way, pointing them away from it, so the update never reads the old state. For example, a hit on way 2 writes bit 0 to 0 and bit 2 to 1 and leaves
+bit 1 as it is.
+
+Every update of a valid or replacement flop is steered by a set decode that is
+registered a cycle ahead, as one-hot group and member vectors: the TLB fill set
+from the candidate, the TLB hit and purge set from the S2 index, the GPC fill
+set from the S3 record and the GPC hit and purge set from the S5 record. The
+GPC fill writes only when the fill op carries no fault and its translation is
+permitted, which is the same condition as a fault code of 0 but leaves
+``CTRL.gpc_en`` out of the path.
 
 Response queues
 ---------------
@@ -298,7 +324,8 @@ field            contents
 state            see below
 walk             the entry was allocated by a TLB miss
 fetch            the entry fetches (or fetched) a descriptor
-answered         the translation is known (walk answered, or taken from a TLB hit)
+answered         the translation is known (walk answered without a fault, or taken
+                 from a TLB hit)
 stale            a purge matched the entry, its answer will be dropped
 port, slot       the lookup that allocated the entry
 request          VA[47:12], ASID, VMID, security state and access type of that lookup
@@ -343,11 +370,21 @@ With a match, the lookup's slot waits on that entry. Without one, the lookup
 takes a free entry (S7 takes the lowest free entry, S5 the highest) and its
 slot waits on it, or parks if no entry may be taken. An S5 miss may only take
 an entry if two are free, or if the op in S6 cannot allocate at S7 in the same
-cycle. A port may hold at most three quarters of the entries (12 of 16). The
+cycle. A port may hold at most three quarters of the entries (6 of 8). The
 entries of each port are counted from registers one cycle late, with the last
 cycle's allocations added and its retires left out, so the count is never too
 low, and the S5 check also counts the op in S6 against the quota of its port.
 Entries written at an edge are seen by the match in the next cycle.
+
+The state of an entry follows the match, but its flags, request and
+translation do not wait for it. In every cycle the lowest free entry takes the
+flags, request and translation of the op in S6 if that op is a lookup that
+reads the GPC, and the highest free entry takes the flags and request of the
+TLB miss at S5, when there is one. The S7 words win when both land on the one
+free entry, which is the case where S5 may not allocate. The stale flag of a
+free entry is cleared in every cycle. A free entry is never read, so these
+writes only matter when the entry is taken, and the wide payload then hangs on
+a few flops and the free vector instead of the tag and table compares.
 
 When a TLB fill's own GPC lookup misses at S7, its entry becomes the descriptor
 fetch (fetch send) and keeps its lookup waiting. If another entry already
@@ -386,8 +423,16 @@ registered at the boundary and written into their entry in the next cycle, and
 reset.
 
 The fill candidate register is loaded with a copy of one entry in walk done or
-fetch done state (round-robin) when it is empty. It becomes grantable one cycle
-later, when the TLB victim for its set has been registered.
+fetch done state when it is empty. The entry is chosen round-robin a cycle
+earlier and registered as a one-hot vector, and the load only checks that the
+chosen entry is still done and not stale. The candidate becomes grantable one
+cycle after the load, when the TLB victim for its set has been registered.
+If a purge marks the candidate's entry stale, the candidate is dropped in the
+next cycle. Admission is still closed then, so it cannot be granted first. The
+candidate is not loaded in the marking cycle itself, because an entry picked
+then could be marked at the same edge and retire at once, and the candidate
+would answer its lookup a second time and free the entry again after another
+miss had taken it.
 
 Purges
 ------
@@ -400,7 +445,8 @@ Purges are queued two deep and carried out one at a time, in order.
    the S7 edge).
 #. In one cycle it marks matching outstanding entries stale, marks every queue
    slot that holds an answer, and for kinds 0 and 4 clears all valid flops of
-   the TLB or GPC.
+   the TLB or GPC. The strobes for this cycle come from their own flops, set
+   when the drain ends, because they reach every valid flop and entry.
 #. For kinds 1, 2 and 3 it sends 256 TLB purge ops, one per set, and for kind
    5 one GPC purge op for set PA[23:16].
 #. When the pipeline is empty again, the last purge op has cleared its valid
@@ -416,7 +462,9 @@ entry matches on VA[47:12], a 2 MB entry on VA[47:21] and a 1 GB entry on
 VA[47:30]. A GPC purge op compares PA[47:24] in set PA[23:16].
 
 Outstanding entries are matched as follows. Before its walk answer an entry's
-page size and global bit are unknown, so the widest match is used.
+page size and global bit are unknown, so the widest match is used. An entry
+whose walk was answered with a fault, or with the reserved size 3, is matched
+the same way, because the size and global bit of such an answer are ignored.
 
 ===========  =============================================================
 kind         entries marked stale
@@ -505,9 +553,11 @@ TLB way channel registers           4       read issued at S1
 GPC way channel registers           2       read issued at S5
 TLB valid and PLRU, 16 sets each    16      fill, hit, purge op, flash clear, reset
 GPC valid and LRU, 16 sets each     16      fill, hit, purge op, flash clear, reset
-outstanding entry request           16      allocation
-outstanding entry translation       16      walk answer, allocation at S7
-outstanding entry descriptor        16      descriptor answer
+outstanding entry request           8       a miss at S5 or S7 that may take
+                                            the free entry
+outstanding entry translation       8       walk answer, a lookup at S7 that may
+                                            take the free entry
+outstanding entry descriptor        8       descriptor answer
 response queue slot words           32      S7 update of the slot
 control registers                   1       register write, reset
 syndrome registers                  1       recorded answer, clear, reset

@@ -2,7 +2,7 @@
 module config_regs
   import smiltene_pkg::*;
 #(
-  parameter int WALK_DEPTH = 16
+  parameter int WALK_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

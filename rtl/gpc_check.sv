@@ -7,7 +7,7 @@
 module gpc_check
   import smiltene_pkg::*;
 #(
-  parameter int WALK_DEPTH = 16
+  parameter int WALK_DEPTH = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -119,7 +119,8 @@ module gpc_check
   // GPC macros
   logic fill_write;
 
-  assign fill_write = s4.valid && s4.kind == OP_FILL_GPC && fault == FAULT_NONE;
+  // same as a fault of 0 for a fill, without the enable in the path
+  assign fill_write = s4.valid && s4.kind == OP_FILL_GPC && s4.fault == FAULT_NONE && s4.permitted;
   assign gpc_address = s4.translation.pa[11:4];
   assign gpc_read = next.gpc_read;
   assign gpc_write = fill_write ? (victim ? 2'b10 : 2'b01) : 2'b00;
@@ -190,18 +191,25 @@ module gpc_check
   end
 
   // S7
-  logic [63:0] descriptor;
   logic        gpc_hit;
   logic        gpc_conflict;
-  logic [3:0]  field;
   logic        gpc_miss;
   logic [3:0]  result;
   logic        fill_s6;
 
-  assign descriptor = way_descriptor[0] | way_descriptor[1];
+  // The granule field of each way is checked beside the tag compare, and the match only picks
+  // the result.
+  logic [1:0] way_allows;
+  logic       allowed;
+
+  for (genvar way = 0; way < 2; way++) begin : g_granule
+    assign way_allows[way] = granule_allows(granule_field(way_descriptor[way], s6.translation.pa[3:0]),
+                                            s6.request.sec);
+  end
+
   assign gpc_hit = |way_match;
   assign gpc_conflict = &way_match;
-  assign field = s6.gpc_read ? granule_field(descriptor, s6.translation.pa[3:0]) : s6.granule;
+  assign allowed = s6.gpc_read ? |(way_match & way_allows) : granule_allows(s6.granule, s6.request.sec);
   assign gpc_miss = s6.gpc_read && !gpc_hit && s6.kind != OP_PURGE_GPC;
   assign fill_s6 = s6.kind == OP_FILL_TLB || s6.kind == OP_FILL_GPC;
 
@@ -210,7 +218,7 @@ module gpc_check
       result = s6.fault;
     end else if (s6.gpc_read && gpc_conflict) begin
       result = FAULT_CONFLICT;
-    end else if (!granule_allows(field, s6.request.sec)) begin
+    end else if (!allowed) begin
       result = FAULT_GRANULE;
     end else begin
       result = FAULT_NONE;
@@ -232,7 +240,8 @@ module gpc_check
 
   // slot update
   always_comb begin
-    update.valid = answer_valid || (s6.valid && (gpc_miss || s6.walk_missed));
+    // every op but a GPC purge writes its slot, whatever the compare gives
+    update.valid = s6.valid && s6.kind != OP_PURGE_GPC;
     update.port = s6.port;
     update.slot = s6.slot;
     update.entry = s6.wait_entry;
@@ -263,24 +272,31 @@ module gpc_check
   assign fill_done_entry = s6.entry;
 
   // valid and LRU updates: a fill at S5, a hit or a purge op at S7
-  logic [7:0] fill_index;
-  logic [7:0] check_index;
-  logic       touch;
-  logic       clear;
+  logic [15:0] fill_group;
+  logic [15:0] fill_member;
+  logic [15:0] check_group;
+  logic [15:0] check_member;
+  logic        touch;
+  logic        clear;
 
-  assign fill_index = s4.translation.pa[11:4];
-  assign check_index = s6.translation.pa[11:4];
+  // set decodes a cycle ahead, from the S3 and S5 records
+  always_ff @(posedge clk) begin
+    fill_group <= 16'd1 << victim_index[7:4];
+    fill_member <= 16'd1 << victim_index[3:0];
+    check_group <= 16'd1 << s5.translation.pa[11:8];
+    check_member <= 16'd1 << s5.translation.pa[7:4];
+  end
+
   assign touch = s6.valid && s6.gpc_read && gpc_hit && !gpc_conflict && s6.kind != OP_PURGE_GPC;
   assign clear = s6.valid && s6.kind == OP_PURGE_GPC;
-
 
   for (genvar group = 0; group < 16; group++) begin : g_group
     logic group_enable;
     logic group_clk;
 
     assign group_enable = !rst_n || flash_clear ||
-                          (fill_write && fill_index[7:4] == 4'(group)) ||
-                          ((touch || clear) && check_index[7:4] == 4'(group));
+                          (fill_write && fill_group[group]) ||
+                          ((touch || clear) && check_group[group]);
 
     clock_gate gate (
       .clk       (clk),
@@ -296,8 +312,8 @@ module gpc_check
       logic check_here;
       logic [1:0] next_valid;
 
-      assign fill_here = fill_write && fill_index == SET;
-      assign check_here = check_index == SET;
+      assign fill_here = fill_write && fill_group[group] && fill_member[member];
+      assign check_here = check_group[group] && check_member[member];
 
       always_comb begin
         next_valid = valid[SET];

@@ -1,5 +1,6 @@
 // One GPC way: its tag and descriptor macros, the channel registers that catch their output, and
-// the tag compare. Only a matching descriptor leaves the channel.
+// the tag compare. The captured descriptor leaves the channel unmasked, so that its granule field
+// can be checked beside the compare.
 module gpc_way
   import smiltene_pkg::*;
 (
@@ -22,7 +23,7 @@ module gpc_way
 
   // S7
   output logic        match,
-  output logic [63:0] match_descriptor
+  output logic [63:0] way_descriptor
 );
 
   logic [31:0] tag_out;
@@ -86,6 +87,6 @@ module gpc_way
 
   // compare
   assign match = read_s6 && entry_valid && tag.pa_tag == wanted_tag;
-  assign match_descriptor = match ? descriptor : 64'd0;
+  assign way_descriptor = descriptor;
 
 endmodule

@@ -168,9 +168,18 @@ module invalidation_engine
     end
   end
 
-  assign purge_mark = state == PURGE_MARK;
-  assign tlb_flash_clear = purge_mark && purge.kind == PURGE_TLB_ALL;
-  assign gpc_flash_clear = purge_mark && purge.kind == PURGE_GPC_ALL;
+  // The marking strobes come straight from flops because they fan out to every valid bit and
+  // every outstanding entry. They are high exactly while the state is PURGE_MARK.
+  logic mark_next;
+
+  assign mark_next = rst_n && state == PURGE_DRAIN && pipeline_empty;
+
+  always_ff @(posedge clk) begin
+    purge_mark <= mark_next;
+    tlb_flash_clear <= mark_next && purge.kind == PURGE_TLB_ALL;
+    gpc_flash_clear <= mark_next && purge.kind == PURGE_GPC_ALL;
+  end
+
   assign purge_op_valid = state == PURGE_SWEEP;
   assign purge_op_gpc = gpc_sweep;
 

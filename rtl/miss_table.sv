@@ -6,7 +6,7 @@
 module miss_table
   import smiltene_pkg::*;
 #(
-  parameter int WALK_DEPTH = 16
+  parameter int WALK_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -34,6 +34,7 @@ module miss_table
   // fill ops
   output logic                  fill_valid,
   output fill_t                 fill,
+  output logic [7:0]            fill_set,
   input  logic                  fill_grant,
   input  logic                  fill_done,
   input  logic [4:0]            fill_done_entry,
@@ -119,9 +120,10 @@ module miss_table
   logic [4:0]   walk_pointer;
   logic [4:0]   fetch_pointer;
   logic         fetch_staged;
-  logic [4:0]   fill_pointer;
-  logic         fill_loaded;
-  logic         fill_armed;
+  logic [4:0]            fill_pointer;
+  logic [WALK_DEPTH-1:0] fill_next;
+  logic                  fill_loaded;
+  logic                  fill_armed;
 
   // answer capture
   always_ff @(posedge clk) begin
@@ -296,7 +298,10 @@ module miss_table
   logic [WALK_DEPTH-1:0] fill_waiting;
   logic [31:0]           walk_choice;
   logic [31:0]           fetch_choice;
+  // only the entries' bits of the fill choice are kept
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]           fill_choice;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WALK_DEPTH-1:0] walk_pick;
   logic [WALK_DEPTH-1:0] fetch_pick;
   logic [WALK_DEPTH-1:0] fill_pick;
@@ -317,10 +322,12 @@ module miss_table
   assign fill_choice = first_one_from(32'(fill_waiting), fill_pointer);
   assign walk_pick = walk_choice[WALK_DEPTH-1:0];
   assign fetch_pick = fetch_choice[WALK_DEPTH-1:0];
-  assign fill_pick = fill_choice[WALK_DEPTH-1:0];
+  assign fill_pick = fill_next & fill_waiting;
   assign walk_issue = !ptw_req_valid && |walk_waiting;
   assign fetch_issue = !gpt_req_valid && !fetch_staged && |fetch_waiting;
-  assign fill_load = !fill_loaded && |fill_waiting;
+  // Hold the fill candidate in the marking cycle. An entry picked there could be marked stale
+  // at the same edge and retire while the candidate still holds its answer.
+  assign fill_load = !fill_loaded && |fill_pick && !purge_mark;
 
   // retire
   logic [WALK_DEPTH-1:0] retire_now;
@@ -368,7 +375,7 @@ module miss_table
           state[i] <= ENTRY_FILLING;
         end
 
-        if ((walk_alloc && highest_free[i]) || (fetch_alloc && lowest_free[i])) begin
+        if (!busy[i]) begin
           stale[i] <= 1'b0;
         end else if (purge_mark && purge_match[i] && busy[i]) begin
           stale[i] <= 1'b1;
@@ -377,28 +384,42 @@ module miss_table
     end
   end
 
+  // Free entries that a miss could take. Their flags and payload are written before the match
+  // decides whether the miss takes one, so the wide writes do not wait for the match. Nothing
+  // reads a free entry, so the writes only matter once it is taken. With one free entry and a
+  // possible S7 allocation, S5 may not allocate, so the S7 offer wins.
+  logic [WALK_DEPTH-1:0] walk_offer;
+  logic [WALK_DEPTH-1:0] fetch_offer;
+
+  always_comb begin
+    for (int i = 0; i < WALK_DEPTH; i++) begin
+      fetch_offer[i] = fetch_alloc_possible && lowest_free[i];
+      walk_offer[i] = walk_miss_valid && highest_free[i] && !fetch_offer[i];
+    end
+  end
+
   // entry kind flags
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALK_DEPTH; i++) begin
-      if (walk_alloc && highest_free[i]) begin
+      if (walk_offer[i]) begin
         walk[i] <= 1'b1;
         fetch[i] <= 1'b0;
         answered[i] <= 1'b0;
-      end else if (fetch_alloc && lowest_free[i]) begin
+      end else if (fetch_offer[i]) begin
         walk[i] <= 1'b0;
         fetch[i] <= 1'b1;
         answered[i] <= 1'b1;
       end else if (convert && fetch_miss_entry == 5'(i)) begin
         fetch[i] <= 1'b1;
       end else if (walk_answer_here[i]) begin
-        answered[i] <= 1'b1;
+        answered[i] <= walk_result_fault == FAULT_NONE;
       end
 
       if (walk_answer_here[i]) begin
         fault[i] <= walk_result_fault;
       end else if (fetch_answer_here[i]) begin
         fault[i] <= fetch_answer_error ? FAULT_GPT_ABORT : FAULT_NONE;
-      end else if (fetch_alloc && lowest_free[i]) begin
+      end else if (fetch_offer[i]) begin
         fault[i] <= FAULT_NONE;
       end
     end
@@ -406,25 +427,25 @@ module miss_table
 
   // entry payload, one clock gate per field group
   for (genvar i = 0; i < WALK_DEPTH; i++) begin : g_entry
-    logic walk_alloc_here;
-    logic fetch_alloc_here;
+    logic walk_offer_here;
+    logic fetch_offer_here;
     logic request_clk;
     logic translation_clk;
     logic descriptor_clk;
 
-    assign walk_alloc_here = walk_alloc && highest_free[i];
-    assign fetch_alloc_here = fetch_alloc && lowest_free[i];
+    assign walk_offer_here = walk_offer[i];
+    assign fetch_offer_here = fetch_offer[i];
 
     clock_gate request_gate (
       .clk       (clk),
-      .enable    (walk_alloc_here || fetch_alloc_here),
+      .enable    (walk_offer_here || fetch_offer_here),
       .scan_en   (scan_en),
       .gated_clk (request_clk)
     );
 
     clock_gate translation_gate (
       .clk       (clk),
-      .enable    (walk_answer_here[i] || fetch_alloc_here),
+      .enable    (walk_answer_here[i] || fetch_offer_here),
       .scan_en   (scan_en),
       .gated_clk (translation_clk)
     );
@@ -443,13 +464,13 @@ module miss_table
     logic [63:0]  stored_descriptor;
 
     always_ff @(posedge request_clk) begin
-      stored_request <= walk_alloc_here ? walk_miss_request : fetch_miss_request;
-      stored_port <= walk_alloc_here ? walk_miss_port : fetch_miss_port;
-      stored_slot <= walk_alloc_here ? walk_miss_slot : fetch_miss_slot;
+      stored_request <= fetch_offer_here ? fetch_miss_request : walk_miss_request;
+      stored_port <= fetch_offer_here ? fetch_miss_port : walk_miss_port;
+      stored_slot <= fetch_offer_here ? fetch_miss_slot : walk_miss_slot;
     end
 
     always_ff @(posedge translation_clk) begin
-      stored_translation <= fetch_alloc_here ? fetch_miss_translation : walk_result;
+      stored_translation <= walk_answer_here[i] ? walk_result : fetch_miss_translation;
     end
 
     always_ff @(posedge descriptor_clk) begin
@@ -515,7 +536,7 @@ module miss_table
     for (int i = 0; i < WALK_DEPTH; i++) begin
       walk_word = walk_word | (walk_pick[i] ? request[i] : '0);
       fetch_word = fetch_word | (fetch_pick[i] ? descriptor_key[i] : 32'd0);
-      if (fill_pick[i]) begin
+      if (fill_next[i]) begin
         fill_word.gpc = fill_word.gpc | (state[i] == ENTRY_FETCH_DONE);
         fill_word.port = fill_word.port | owner_port[i];
         fill_word.slot = fill_word.slot | owner_slot[i];
@@ -525,7 +546,7 @@ module miss_table
         fill_word.descriptor = fill_word.descriptor | descriptor[i];
       end
     end
-    fill_word.entry = index_of(fill_choice);
+    fill_word.entry = index_of(32'(fill_next));
   end
 
   // walk requests, one every other cycle at most
@@ -585,14 +606,24 @@ module miss_table
     end
   end
 
-  // Fill candidate. It is armed one cycle after loading, when the victim for its set has been
-  // registered, so fills are at least three cycles apart. A purge marks entries only while the
-  // pipeline is empty, when the candidate holds the only entry that is filling.
+  // Fill candidate. The next entry is chosen a cycle before it is loaded, and the candidate is
+  // armed one cycle after loading, when the victim for its set has been registered, so fills are
+  // at least three cycles apart. The victim read starts with the set of the entry being loaded.
+  // A purge marks entries only while the pipeline is empty and admission is closed, so a
+  // candidate whose entry was marked is dropped in the next cycle, before it can be granted.
   logic [WALK_DEPTH-1:0] filling;
 
   always_comb begin
     for (int i = 0; i < WALK_DEPTH; i++) begin
       filling[i] = state[i] == ENTRY_FILLING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_next <= '0;
+    end else begin
+      fill_next <= fill_choice[WALK_DEPTH-1:0];
     end
   end
 
@@ -605,7 +636,7 @@ module miss_table
       fill_loaded <= 1'b1;
       fill_armed <= 1'b0;
       fill_pointer <= fill_word.entry + 5'd1;
-    end else if (fill_grant || (purge_mark && |(purge_match & filling))) begin
+    end else if (fill_grant || |(stale & filling)) begin
       fill_loaded <= 1'b0;
       fill_armed <= 1'b0;
     end else begin
@@ -620,5 +651,6 @@ module miss_table
   end
 
   assign fill_valid = fill_armed;
+  assign fill_set = fill_load ? fill_word.request.va[7:0] : fill.request.va[7:0];
 
 endmodule

@@ -43,8 +43,6 @@ module op_arbiter
 
   // valid and PLRU of the filled way, S1 edge
   output logic            fill_write,
-  output logic [7:0]      fill_index,
-  output logic [1:0]      fill_way,
 
   output op_t             s1
 );
@@ -129,8 +127,6 @@ module op_arbiter
 
   // TLB macros: lookups and purge ops read every way, a fill writes its victim
   assign fill_write = pick_fill && !fill.gpc && fill.fault == FAULT_NONE;
-  assign fill_index = fill.request.va[7:0];
-  assign fill_way = fill_victim;
   assign tlb_address = op.index;
   assign tlb_read = {4{(pick_purge && !purge_op_gpc) || pick_replay || pick_lookup}};
   assign tlb_write = fill_write ? 4'b0001 << fill_victim : 4'b0000;

@@ -2,7 +2,7 @@
 module smiltene_tlb
   import smiltene_pkg::*;
 #(
-  parameter int WALK_DEPTH = 16
+  parameter int WALK_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -263,6 +263,7 @@ module smiltene_tlb
   // S1
   logic           fill_valid;
   fill_t          fill;
+  logic [7:0]     fill_set;
   logic [1:0]     fill_victim;
   logic           fill_grant;
   logic [7:0]     tlb_address;
@@ -271,8 +272,6 @@ module smiltene_tlb
   tlb_tag_word_t  tlb_tag_word;
   tlb_data_word_t tlb_data_word;
   logic           fill_write;
-  logic [7:0]     fill_index;
-  logic [1:0]     fill_way;
   op_t            s1;
 
   op_arbiter arbiter (
@@ -301,8 +300,6 @@ module smiltene_tlb
     .tlb_tag_word   (tlb_tag_word),
     .tlb_data_word  (tlb_data_word),
     .fill_write     (fill_write),
-    .fill_index     (fill_index),
-    .fill_way       (fill_way),
     .s1             (s1)
   );
 
@@ -312,10 +309,8 @@ module smiltene_tlb
   logic [3:0]         way_purge_hit;
   translation_t [3:0] way_data;
   logic               touch;
-  logic [7:0]         touch_index;
   logic [1:0]         touch_way;
   logic               clear;
-  logic [7:0]         clear_index;
   logic [3:0]         clear_ways;
   logic [7:0]         gpc_victim_index;
   logic               s2_valid;
@@ -328,16 +323,12 @@ module smiltene_tlb
     .scan_en      (scan_en),
     .read_index   (s1.index),
     .read_valid   (way_valid),
-    .victim_index (fill.request.va[7:0]),
+    .victim_index (fill_set),
     .victim       (fill_victim),
     .fill_write   (fill_write),
-    .fill_index   (fill_index),
-    .fill_way     (fill_way),
     .touch        (touch),
-    .touch_index  (touch_index),
     .touch_way    (touch_way),
     .clear        (clear),
-    .clear_index  (clear_index),
     .clear_ways   (clear_ways),
     .flash_clear  (tlb_flash_clear)
   );
@@ -374,10 +365,8 @@ module smiltene_tlb
     .way_purge_hit    (way_purge_hit),
     .way_data         (way_data),
     .touch            (touch),
-    .touch_index      (touch_index),
     .touch_way        (touch_way),
     .clear            (clear),
-    .clear_index      (clear_index),
     .clear_ways       (clear_ways),
     .gpc_victim_index (gpc_victim_index),
     .s2_valid         (s2_valid),
@@ -474,7 +463,7 @@ module smiltene_tlb
       .op_tag           (s5_tag),
       .entry_valid      (gpc_way_valid[way]),
       .match            (gpc_match[way]),
-      .match_descriptor (gpc_descriptor[way])
+      .way_descriptor   (gpc_descriptor[way])
     );
   end
 
@@ -504,6 +493,7 @@ module smiltene_tlb
     .fetch_alloc_port       (fetch_alloc_port),
     .fill_valid             (fill_valid),
     .fill                   (fill),
+    .fill_set               (fill_set),
     .fill_grant             (fill_grant),
     .fill_done              (fill_done),
     .fill_done_entry        (fill_done_entry),

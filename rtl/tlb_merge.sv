@@ -15,10 +15,8 @@ module tlb_merge
 
   // PLRU of a single hit and valid clears of a purge op, S4 edge
   output logic               touch,
-  output logic [7:0]         touch_index,
   output logic [1:0]         touch_way,
   output logic               clear,
-  output logic [7:0]         clear_index,
   output logic [3:0]         clear_ways,
 
   // GPC set of the op in S3, for the GPC fill victim
@@ -29,8 +27,11 @@ module tlb_merge
   output merged_t            s4
 );
 
+  // the set index of S3 is decoded in the flag unit, not here
   op_t s2;
+  /* verilator lint_off UNUSEDSIGNAL */
   op_t s3;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     s2 <= s1;
@@ -60,10 +61,8 @@ module tlb_merge
   end
 
   assign touch = s3.valid && s3.kind == OP_LOOKUP && any_hit && !conflict;
-  assign touch_index = s3.index;
   assign touch_way = hit_way;
   assign clear = s3.valid && s3.kind == OP_PURGE_TLB;
-  assign clear_index = s3.index;
   assign clear_ways = way_purge_hit;
   assign gpc_victim_index = s3.translation.pa[11:4];
 
