@@ -16,7 +16,7 @@ export RTL_FILES := $(call design,files)
 export RTL_INC := $(call design,inc)
 export RTL_DEFINES := $(call design,defines)
 
-.PHONY: all kit synth floorplan scan_swap pdn place stitch placed picture ci-flow \
+.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed picture ci-flow \
         check-stack check-floorplan sources early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -50,7 +50,7 @@ $(eval $(call settings,synth,DESIGN_NAME RTL_FILES RTL_INC RTL_DEFINES MACROS MA
 $(eval $(call settings,floorplan,$(VIEWS) PLATFORM_DIR FLOOR_UTILIZATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_DIE SITE \
   TAP_CELL TAP_DISTANCE MACRO_HALO MACRO_CHANNEL MACRO_ROW PIN_LAYER_H PIN_LAYER_V PINS_NORTH PINS_SOUTH PINS_WEST \
   PIN_SPAN_NORTH PIN_SPAN_SOUTH))
-$(eval $(call settings,scan_swap,$(VIEWS)))
+$(eval $(call settings,scan_swap,$(VIEWS) TIE_LOW))
 $(eval $(call settings,pdn,$(VIEWS) MACRO_HALO))
 $(eval $(call settings,place,$(VIEWS) PORT_BUFFER PLACE_DENSITY MAX_FANOUT PIN_LAYER_H PIN_LAYER_V PINS_NORTH PINS_SOUTH \
   PINS_WEST PIN_SPAN_NORTH PIN_SPAN_SOUTH))
@@ -123,6 +123,10 @@ $(RESULTS)/7_placed.png: $(call hashed,scripts/layout_picture.py $(RESULTS)/7_pl
 CHECK_ODB ?= $(RESULTS)/7_placed.odb
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The test command: the bench on the RTL, with mutants
+test:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants
 
 # The flow as far as CI takes it, with the early sign-off run
 ci-flow: placed check-floorplan early

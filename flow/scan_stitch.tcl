@@ -118,7 +118,9 @@ foreach entry $chains {
     lassign $entry chain domain order
     set previous [inner_net scan_in\[$chain\]]
     foreach inst $order {
+        [$inst findITerm SE] disconnect
         [$inst findITerm SE] connect $enable
+        [$inst findITerm SI] disconnect
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
         set previous [$output getNet]

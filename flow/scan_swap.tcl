@@ -5,10 +5,13 @@ open_stage $results/2_floorplan.odb
 
 set block [ord::get_db_block]
 
+# One tie cell holds SI and SE low until the chains are stitched.
+lassign $::env(TIE_LOW) tie_cell tie_pin
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] scan_tie_low]
+set tie_net [odb::dbNet_create $block scan_tie_low]
+[$tie findITerm $tie_pin] connect $tie_net
+
 # The instance keeps its name, so that the register names of synthesis stay.
-# SE and SI stay open until the chains are stitched after global placement,
-# because a tie net on 25,000 pins would weigh on the placer's congestion
-# estimate.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -30,6 +33,8 @@ foreach inst [$block getInsts] {
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
     }
+    [$scan findITerm SE] connect $tie_net
+    [$scan findITerm SI] connect $tie_net
     incr swapped
 }
 

@@ -38,3 +38,188 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement, which rewires scan_out from its tie cells"
+
+# Package feed points (make sources): bumps on a 40 um grid in two rows,
+# VDD and VSS in a checkerboard, each 16 um pad fed on the M7 straps under it
+[power]
+sources.VDD = [
+  ["M7", 33.080, 15.310],
+  ["M7", 33.080, 21.310],
+  ["M7", 33.080, 27.310],
+  ["M7", 27.640, 15.310],
+  ["M7", 27.640, 21.310],
+  ["M7", 27.640, 27.310],
+  ["M7", 22.200, 15.310],
+  ["M7", 22.200, 21.310],
+  ["M7", 22.200, 27.310],
+  ["M7", 114.680, 15.310],
+  ["M7", 114.680, 21.310],
+  ["M7", 114.680, 27.310],
+  ["M7", 109.240, 15.310],
+  ["M7", 109.240, 21.310],
+  ["M7", 109.240, 27.310],
+  ["M7", 103.800, 15.310],
+  ["M7", 103.800, 21.310],
+  ["M7", 103.800, 27.310],
+  ["M7", 190.840, 15.310],
+  ["M7", 190.840, 21.310],
+  ["M7", 190.840, 27.310],
+  ["M7", 185.400, 15.310],
+  ["M7", 185.400, 21.310],
+  ["M7", 185.400, 27.310],
+  ["M7", 179.960, 15.310],
+  ["M7", 179.960, 21.310],
+  ["M7", 179.960, 27.310],
+  ["M7", 272.440, 15.310],
+  ["M7", 272.440, 21.310],
+  ["M7", 272.440, 27.310],
+  ["M7", 267.000, 15.310],
+  ["M7", 267.000, 21.310],
+  ["M7", 267.000, 27.310],
+  ["M7", 261.560, 15.310],
+  ["M7", 261.560, 21.310],
+  ["M7", 261.560, 27.310],
+  ["M7", 354.040, 15.310],
+  ["M7", 354.040, 21.310],
+  ["M7", 354.040, 27.310],
+  ["M7", 348.600, 15.310],
+  ["M7", 348.600, 21.310],
+  ["M7", 348.600, 27.310],
+  ["M7", 343.160, 15.310],
+  ["M7", 343.160, 21.310],
+  ["M7", 343.160, 27.310],
+  ["M7", 71.160, 55.310],
+  ["M7", 71.160, 61.310],
+  ["M7", 71.160, 67.310],
+  ["M7", 65.720, 55.310],
+  ["M7", 65.720, 61.310],
+  ["M7", 65.720, 67.310],
+  ["M7", 60.280, 55.310],
+  ["M7", 60.280, 61.310],
+  ["M7", 60.280, 67.310],
+  ["M7", 152.760, 55.310],
+  ["M7", 152.760, 61.310],
+  ["M7", 152.760, 67.310],
+  ["M7", 147.320, 55.310],
+  ["M7", 147.320, 61.310],
+  ["M7", 147.320, 67.310],
+  ["M7", 141.880, 55.310],
+  ["M7", 141.880, 61.310],
+  ["M7", 141.880, 67.310],
+  ["M7", 234.360, 55.310],
+  ["M7", 234.360, 61.310],
+  ["M7", 234.360, 67.310],
+  ["M7", 228.920, 55.310],
+  ["M7", 228.920, 61.310],
+  ["M7", 228.920, 67.310],
+  ["M7", 223.480, 55.310],
+  ["M7", 223.480, 61.310],
+  ["M7", 223.480, 67.310],
+  ["M7", 310.520, 55.310],
+  ["M7", 310.520, 61.310],
+  ["M7", 310.520, 67.310],
+  ["M7", 305.080, 55.310],
+  ["M7", 305.080, 61.310],
+  ["M7", 305.080, 67.310],
+  ["M7", 299.640, 55.310],
+  ["M7", 299.640, 61.310],
+  ["M7", 299.640, 67.310],
+  ["M7", 392.120, 55.310],
+  ["M7", 392.120, 61.310],
+  ["M7", 392.120, 67.310],
+  ["M7", 386.680, 55.310],
+  ["M7", 386.680, 61.310],
+  ["M7", 386.680, 67.310],
+  ["M7", 381.240, 55.310],
+  ["M7", 381.240, 61.310],
+  ["M7", 381.240, 67.310]
+]
+sources.VSS = [
+  ["M7", 73.880, 15.310],
+  ["M7", 73.880, 21.310],
+  ["M7", 73.880, 27.310],
+  ["M7", 68.440, 15.310],
+  ["M7", 68.440, 21.310],
+  ["M7", 68.440, 27.310],
+  ["M7", 63.000, 15.310],
+  ["M7", 63.000, 21.310],
+  ["M7", 63.000, 27.310],
+  ["M7", 150.040, 15.310],
+  ["M7", 150.040, 21.310],
+  ["M7", 150.040, 27.310],
+  ["M7", 144.600, 15.310],
+  ["M7", 144.600, 21.310],
+  ["M7", 144.600, 27.310],
+  ["M7", 139.160, 15.310],
+  ["M7", 139.160, 21.310],
+  ["M7", 139.160, 27.310],
+  ["M7", 231.640, 15.310],
+  ["M7", 231.640, 21.310],
+  ["M7", 231.640, 27.310],
+  ["M7", 226.200, 15.310],
+  ["M7", 226.200, 21.310],
+  ["M7", 226.200, 27.310],
+  ["M7", 220.760, 15.310],
+  ["M7", 220.760, 21.310],
+  ["M7", 220.760, 27.310],
+  ["M7", 313.240, 15.310],
+  ["M7", 313.240, 21.310],
+  ["M7", 313.240, 27.310],
+  ["M7", 307.800, 15.310],
+  ["M7", 307.800, 21.310],
+  ["M7", 307.800, 27.310],
+  ["M7", 302.360, 15.310],
+  ["M7", 302.360, 21.310],
+  ["M7", 302.360, 27.310],
+  ["M7", 394.840, 15.310],
+  ["M7", 394.840, 21.310],
+  ["M7", 394.840, 27.310],
+  ["M7", 389.400, 15.310],
+  ["M7", 389.400, 21.310],
+  ["M7", 389.400, 27.310],
+  ["M7", 383.960, 15.310],
+  ["M7", 383.960, 21.310],
+  ["M7", 383.960, 27.310],
+  ["M7", 30.360, 55.310],
+  ["M7", 30.360, 61.310],
+  ["M7", 30.360, 67.310],
+  ["M7", 24.920, 55.310],
+  ["M7", 24.920, 61.310],
+  ["M7", 24.920, 67.310],
+  ["M7", 19.480, 55.310],
+  ["M7", 19.480, 61.310],
+  ["M7", 19.480, 67.310],
+  ["M7", 111.960, 55.310],
+  ["M7", 111.960, 61.310],
+  ["M7", 111.960, 67.310],
+  ["M7", 106.520, 55.310],
+  ["M7", 106.520, 61.310],
+  ["M7", 106.520, 67.310],
+  ["M7", 101.080, 55.310],
+  ["M7", 101.080, 61.310],
+  ["M7", 101.080, 67.310],
+  ["M7", 193.560, 55.310],
+  ["M7", 193.560, 61.310],
+  ["M7", 193.560, 67.310],
+  ["M7", 188.120, 55.310],
+  ["M7", 188.120, 61.310],
+  ["M7", 188.120, 67.310],
+  ["M7", 182.680, 55.310],
+  ["M7", 182.680, 61.310],
+  ["M7", 182.680, 67.310],
+  ["M7", 269.720, 55.310],
+  ["M7", 269.720, 61.310],
+  ["M7", 269.720, 67.310],
+  ["M7", 264.280, 55.310],
+  ["M7", 264.280, 61.310],
+  ["M7", 264.280, 67.310],
+  ["M7", 351.320, 55.310],
+  ["M7", 351.320, 61.310],
+  ["M7", 351.320, 67.310],
+  ["M7", 345.880, 55.310],
+  ["M7", 345.880, 61.310],
+  ["M7", 345.880, 67.310],
+  ["M7", 340.440, 55.310],
+  ["M7", 340.440, 61.310],
+  ["M7", 340.440, 67.310]
+]
