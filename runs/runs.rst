@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one flow run that decided something. Setup figures are at SS
+with 5% OCV and 30 ps of uncertainty, hold figures at FF with 8 ps, both with
+ideal clocks until the clock tree is built. Overflow and DRC are given once
+global and detailed routing exist. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - place-01
+     - 8942fd4
+     - placed
+     - -160.6
+     - -75.6
+     - +10.0
+     - not routed
+     - not routed
+     - 78,965
+     - 10,821.5
+     - ``place_01_first.rst``
+   * - place-02
+     - cdece66
+     - placed
+     - +12.6
+     - 0
+     - +9.9
+     - not routed
+     - not routed
+     - 58,649
+     - 8,482.6
+     - ``place_02_depth8.rst``
