@@ -28,7 +28,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
-  "bench": {"top": "smiltene_tlb_tb", "files": ["tb/tlb_ref_pkg.sv", "tb/smiltene_tlb_tb.sv"], "inc": ["tb"], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=latency", "+test=misses", "+test=gpc", "+test=purge", "+test=regs", "+test=reset_core", "+test=reset_reg", "+test=backpressure", "+test=capacity", "+test=random +seed=1", "+test=random +seed=2"]},
+  "bench": {"top": "smiltene_tlb_tb", "files": ["tb/tlb_ref_pkg.sv", "tb/smiltene_tlb_tb.sv"], "inc": ["tb"], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=latency", "+test=misses", "+test=gpc", "+test=purge", "+test=regs", "+test=reset_core", "+test=reset_reg", "+test=backpressure", "+test=capacity", "+test=random +seed=23", "+test=random +seed=215"]},
   "spec": "doc/specification.rst",
   "model": "tb/tlb_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32"],

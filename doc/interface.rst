@@ -270,8 +270,10 @@ bit only. Writing 1 to bit 31 clears valid and overflow. Translation,
 permission, granule and disabled faults are ordinary results and are not
 recorded. The fault code, the port and ``SYND_VA`` keep their values after a
 clear until the next record. Writes to other bits of ``SYNDROME`` are
-ignored. When both ports record in the same cycle, the instruction port's
-answer is taken as the first.
+ignored. Answers are recorded in the order in which the block produces them,
+which can differ between the two ports from the order of acceptance. When
+both ports produce one in the same cycle, the instruction port's answer is
+taken as the first.
 
 While ``CTRL.gpc_en`` is 0, which it is after every core reset, each lookup is
 answered with fault 6. No walk and no descriptor fetch is started for it, and

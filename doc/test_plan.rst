@@ -31,7 +31,9 @@ while CTRL was written.
 
 The walker and the descriptor memory read the tables when they take a request
 and answer in random order after a random latency, so an answer can be older
-than a purge that was acknowledged meanwhile. Their ready signals can be held
+than a purge that was acknowledged meanwhile. A walk answer with a fault
+carries random address, attributes, permissions, size and global bit, because
+the block must ignore them. Their ready signals can be held
 low, and both drop all pending work on a core reset. The register master on
 ``clk_reg`` runs the four-phase handshake and can hold ``reg_req`` high for
 extra cycles. The two clocks run at 1.0 ns and 5.0 ns, with ``clk_reg`` offset
@@ -54,9 +56,12 @@ fetch address                     GPT base plus PA[47:16] of a lookup in flight
 walks only when enabled           a walk or fetch serves an enabled lookup in flight
 acknowledges                      one per accepted purge, in order
 core reset                        ready and valid outputs low from the second edge
-                                  of the reset to the second edge after it
-response ready                    ``ptw_rsp_ready`` and ``gpt_rsp_ready`` high once
-                                  out of reset
+                                  of the reset to the second edge after it, except
+                                  with ``test_mode`` high
+ready after reset                 ``ptw_rsp_ready`` and ``gpt_rsp_ready`` high from
+                                  8 cycles after ``rst_n`` rises, ``req_ready`` and
+                                  ``inv_req_ready`` high then unless a lookup or a
+                                  purge was accepted since
 register handshake                ``reg_ack`` only after ``reg_req``, held with
                                   ``reg_rdata`` until ``reg_req`` falls, never
                                   rising once a core reset has lasted 16 cycles
@@ -83,25 +88,30 @@ run               covers                                                    name
                   requested page and another page inside, faults, aborts    ``*-not-cached``
                   and size 3 walked again
 ``gpc``           descriptor misses, merged fetches and a second lookup     ``DR-4``, ``DR-2``,
-                  swept across the cycle of the descriptor answer, table    ``gpt-abort-not-cached``,
-                  full with a cold GPC, descriptor errors, every granule    ``granule-fields``
-                  field value against every security state
+                  swept across the cycle of the descriptor answer, table    ``fetch-table-full``,
+                  full with a cold GPC, GPC misses while walks hold every   ``gpt-abort-not-cached``,
+                  id, descriptor errors, every granule field value          ``granule-fields``
+                  against every security state
 ``purge``         purge by VA against an outstanding 2 MB walk and global   ``DR-3``, ``DR-6``,
                   walk, 5,000 cycles of random purges of every kind in      ``purge-kinds``,
                   traffic, walk and fetch answers 0 to 7 cycles after a     ``purge-window``,
                   purge, responses queued behind a held miss or behind      ``purge-admission``,
-                  ``rsp_ready`` across a purge, lookups accepted during a   ``ack-backpressure``
-                  purge, acknowledge held low
+                  ``rsp_ready`` across a purge, a streaming port filling    ``ack-backpressure``
+                  its two-entry input buffer during a purge, acknowledge
+                  held low
 ``regs``          reset values, write masks, read-only and unmapped         ``register-access``,
                   offsets, ignored address bits, ``gpc_en`` 0, syndrome     ``gpc-disabled``,
-                  with walk and descriptor aborts, CTRL and GPT base        ``syndrome``,
-                  written during traffic, a base that wraps the             ``enable-and-base-in-traffic``
-                  descriptor address
+                  with walk and descriptor aborts, a clear keeping code,    ``syndrome``,
+                  port and VA, aborts transferred on both ports at one      ``syndrome-same-cycle``,
+                  edge, CTRL and GPT base written during traffic, a base    ``enable-and-base-in-traffic``
+                  that wraps the descriptor address
 ``reset_core``    core reset with walks, fetches, a purge and a register    ``reset-in-flight``,
                   write outstanding, lookups from the first cycle after     ``first-lookup-after-reset``,
-                  it, register accesses made during a reset, and            ``DR-5``,
-                  ``reg_ack`` high across a reset                           ``register-access-during-reset``,
-                                                                            ``reg-ack-across-core-reset``
+                  it, register accesses made during a reset, ``reg_ack``    ``DR-5``,
+                  high across a reset, a reset at 16 points of a            ``register-access-during-reset``,
+                  register write, and a reset with ``test_mode`` high       ``reg-ack-across-core-reset``,
+                                                                            ``core-reset-cut-write``,
+                                                                            ``test-mode-reset``
 ``reset_reg``     register reset cutting writes at eight points of the      ``register-reset-cut-write``,
                   handshake during traffic, an access in the first cycle    ``register-access-after-reset``
                   after it
@@ -111,10 +121,53 @@ run               covers                                                    name
 ``capacity``      four pages in every TLB set and two descriptors in every  ``tlb-capacity``,
                   GPC set, read again as hits, then a purge by VMID and a   ``tlb-purge-every-set``,
                   GPC purge, after which every entry is walked or fetched   ``gpc-capacity``,
-                  again                                                     ``gpc-purge-every-set``
+                  again, then the replacement order in every set of both    ``gpc-purge-every-set``,
+                  caches                                                    ``replacement-tlb``,
+                                                                            ``replacement-gpc``
 ``random``        everything at once in four random phases, seeds 23 and    scoreboard only
                   215
 ================  ========================================================  ============================
+
+Replacement
+-----------
+
+The ``capacity`` run ends with a check of the victim choice in all 256 sets of
+each cache. The bench keeps its own copy of every set (the page in each way
+and the pseudo-LRU or LRU state) and predicts from it whether each lookup is
+a hit. A miss shows as a walk or a fetch, so the number of walks of each page
+and fetches of each descriptor must equal the prediction. All lookups of one
+set go to one port, 128 lookups apart, so each has transferred its answer
+before the next of its set is accepted, while the other sets keep the
+pipeline full.
+
+In the translation cache every set is emptied by a TLB-all purge and gets
+four pages (ways 0 to 3), which are then hit in one of the 24 possible orders
+(order number = set mod 24). A fifth page must then replace the way that the
+order predicts. Then, for each way w, a hit on w and a hit in the other half
+of the set point the state at the sibling of w, which a new page must
+replace, and w must still hit. The page in way (set mod 4) is hit last, so that the state points away from it, and a purge by
+VMID then removes it in every set. The bench finds these pages by running its
+copy once beforehand and gives them alone VMID 0x0404, so one purge of about
+260 cycles does it for all sets. A new page must then fill exactly that way,
+the other three pages must still hit, and random lookups of seven pages
+follow. Pages 1, 3 and 5 of each set have random permissions and the
+accesses are random, so permission faults on hits are included.
+
+In the GPC four 1 GB pages give four descriptors in every set, because
+PA[23:16] equals VA[23:16] in such a page. VA[15:12] is chosen so that the
+1,024 translations fill every translation cache set with exactly four pages,
+and the check itself sees no walk. The pages have random permissions, and a
+lookup refused with a permission fault must leave its GPC set as it is. After
+a GPC purge each set takes descriptors 0 and 1, hits one of them, takes
+descriptor 2 and gets seven random lookups. Twice, with the LRU bit first at 0
+and then at 1, a granule purge of a descriptor that is not resident must leave
+the bit, so that a new descriptor replaces the way not hit last. Finally the
+way ((set / 2) mod 2) is hit and then purged. A new descriptor must fill it
+although the LRU bit points at the other way, which must still hit.
+
+For example, after the fills of ways 0 to 3 and the order 0, 1, 2, 3 the state
+points at way 0, so the fifth page replaces the first page, and only that page
+is walked again when it is next looked up.
 
 Review findings
 ---------------
@@ -153,11 +206,13 @@ Choices left open
 -----------------
 
 Where the interface specification leaves a choice, the bench accepts either
-outcome. A permission fault is reported ahead of any granule or descriptor
-fault, because the granule check uses the translated address. After
-``SYNDROME`` is cleared only its valid and overflow bits are compared. A
-response that transfers at the same edge as a purge request or acknowledge may
-carry either answer. The depth of the port input buffers is not part of the
-interface, so during a purge the bench only requires that lookups are still
-accepted. The capacity run assumes the geometry of the plan (four ways indexed
-by VA[19:12], two ways indexed by PA[23:16]) and an invalid way filled first.
+outcome. A response that transfers at the same edge as a purge request or
+acknowledge may carry either answer. The syndrome is taken to record answers
+in the order the block made them, which the ports do not show. When aborts
+transfer on both ports at one edge, either may therefore be the recorded one,
+as long as code and ``SYND_VA`` belong to it, except when the instruction
+port's lookup was accepted first. A register write whose ``reg_ack`` rises
+while the core reset is low may be lost, because that acknowledge was already
+crossing to ``clk_reg``. One that is acknowledged after the reset must be in
+place. The bench accepts ``reg_ack`` rising during the first 16 cycles of a
+core reset for the same reason.

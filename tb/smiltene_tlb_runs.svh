@@ -140,12 +140,10 @@
     if (data !== expected) fail($sformatf("%s: register %h read %h, expected %h", what, addr, data, expected));
   endtask
 
-  // Fault code and port are compared only while valid is set, because a clear
-  // removes valid and overflow and says nothing of the other fields.
   task automatic syndrome_expect(bit valid, bit overflow, logic [3:0] fault, bit port, string what);
     logic [31:0] data;
     reg_read_word(REG_SYNDROME, data);
-    if (data[31] !== valid || data[30] !== overflow || (valid && (data[11:8] !== fault || data[0] !== port)) ||
+    if (data[31] !== valid || data[30] !== overflow || data[11:8] !== fault || data[0] !== port ||
         data[29:12] !== 18'h0 || data[7:1] !== 7'h0)
       fail($sformatf("%s: SYNDROME reads %h, expected valid %0d overflow %0d fault %0d port %0d", what, data, valid,
                      overflow, fault, port));
@@ -614,6 +612,39 @@
                                   fetches_of(index), index));
   endtask
 
+  // Lookups that hit the translation cache and miss the GPC while every id is held by a walk
+  // wait for a free entry. Each then takes one fetch and no second walk.
+  task automatic check_fetch_table_full();
+    lookup_t cached [8];
+    int fetches_start;
+    int fetches_held;
+    int ids_held;
+    int start;
+    bit fine;
+    for (int i = 0; i < 8; i++) begin
+      cached[i] = make_lookup(8'h10, 20'h0_5500 + 20'(i * 3), 8'(i * 19 + 3), i % 4);
+      lookup_on(i % 2, cached[i]);
+    end
+    wait_quiet("table full of walks");
+    purge_and_wait(PURGE_GPC_ALL);
+    walk_hold = 1'b1;
+    for (int i = 0; i < walk_depth; i++) lookup_on(i % 2, make_lookup(8'h01, 20'h0_5600 + 20'(i), 8'(i * 23 + 5), 2));
+    start = cycle;
+    while (outstanding_now < walk_depth && cycle - start < 400) @(negedge clk);
+    ids_held = outstanding_now;
+    fetches_start = fetches_total;
+    for (int i = 0; i < 8; i++) lookup_on(i % 2, cached[i]);
+    idle(100);
+    fetches_held = fetches_total - fetches_start;
+    walk_hold = 1'b0;
+    wait_quiet("table full of walks");
+    fine = ids_held == walk_depth && fetches_held == 0 && fetches_total > fetches_start;
+    for (int i = 0; i < 8; i++) if (walks_of(cached[i]) != 1) fine = 1'b0;
+    check(fine, "fetch-table-full",
+          $sformatf("8 GPC misses while %0d walks held every id: %0d fetches while held, %0d after, no second walk",
+                    walk_depth, fetches_held, fetches_total - fetches_start));
+  endtask
+
   // descriptor misses, merged fetches, table full with a cold GPC, errors, granule fields
   task automatic run_gpc();
     lookup_t request;
@@ -650,6 +681,7 @@
     check(outstanding_max == walk_depth, "DR-2",
           $sformatf("80 lookups answered with %0d of %0d ids outstanding at the peak", outstanding_max, walk_depth));
     set_responders(2, 12, 2, 12);
+    check_fetch_table_full();
 
     // descriptor errors are answered and never cached
     request = make_lookup(8'h0b, 20'h0_0042, 8'h18, 0);
@@ -919,11 +951,14 @@
                     kind, held_start, acks_while_held));
   endtask
 
-  // Lookups keep entering the port buffers while a purge that visits every set holds the
-  // pipeline. The buffer depth is not part of the interface, so one acceptance is enough.
+  // A purge that visits every set holds the pipeline for about 260 cycles. A streaming port
+  // fills its two-entry input buffer in the first cycles and then accepts nothing more until
+  // admission reopens, which is before the acknowledge.
   task automatic check_purge_admission();
     int accepted_start;
     int acks_start;
+    int accepted_early;
+    int accepted_held;
     int accepted_during;
     build_resident_set(32);
     warm(0, working_size);
@@ -935,10 +970,16 @@
     purge(PURGE_TLB_VMID, '0, 16'h0, 16'h0505, SEC_REALM);
     while (pending_purges.size() == 0) @(negedge clk);
     accepted_start = accepted_total[0];
+    idle(20);
+    accepted_early = accepted_total[0] - accepted_start;
+    idle(180);
+    accepted_held = accepted_total[0] - accepted_start - accepted_early;
     while (acks_taken == acks_start) @(negedge clk);
     accepted_during = accepted_total[0] - accepted_start;
-    check(accepted_during >= 1, "purge-admission",
-          $sformatf("%0d lookups accepted on a streaming port while a purge by VMID was in progress", accepted_during));
+    check(accepted_early >= 2 && accepted_early <= 4 && accepted_held == 0 && accepted_during > accepted_early,
+          "purge-admission",
+          $sformatf("streaming port during a purge by VMID: %0d accepted in the first 20 cycles, %0d in the next 180, %0d before the acknowledge",
+                    accepted_early, accepted_held, accepted_during));
     wait_quiet("purge admission");
   endtask
 
@@ -1026,6 +1067,7 @@
   task automatic run_regs();
     lookup_t request;
     logic [31:0] data;
+    logic [31:0] kept_va;
     int walks_start;
     int fetches_start;
     cycle_limit = 30000;
@@ -1084,8 +1126,11 @@
 
     // syndrome
     errors_mark = errors;
+    reg_read_word(REG_SYNDROME, data);
+    reg_read_word(REG_SYND_VA, kept_va);
     reg_write_word(REG_SYNDROME, 32'h8000_0000);
-    syndrome_expect(0, 0, 0, 0, "syndrome clear");
+    syndrome_expect(0, 0, data[11:8], data[0], "syndrome clear");
+    reg_expect(REG_SYND_VA, kept_va, "SYND_VA kept by a clear");
     request = make_lookup(8'h08, 20'h9_a5c3, 8'h7e, 2);
     lookup_and_wait(1, request);
     idle(20);
@@ -1098,12 +1143,13 @@
     reg_write_word(REG_SYNDROME, 32'h0000_0000);
     syndrome_expect(1, 1, FAULT_WALK_ABORT, 1, "writing 0 changes nothing");
     reg_write_word(REG_SYNDROME, 32'h8000_0000);
-    syndrome_expect(0, 0, 0, 0, "syndrome cleared");
+    syndrome_expect(0, 0, FAULT_WALK_ABORT, 1, "syndrome cleared, code and port kept");
+    reg_expect(REG_SYND_VA, request.va[31:0], "SYND_VA kept by a clear");
     lookup_and_wait(0, make_lookup(8'h07, 20'h0_1234, 8'h01, 0));
     lookup_and_wait(1, make_lookup(8'h0d, 20'h0_0001, 8'h02, 0, 3'b111));
     lookup_and_wait(0, make_lookup(8'h0a, 20'h0_0040, 8'h20, 0));
     idle(20);
-    syndrome_expect(0, 0, 0, 0, "faults 1, 2 and 4 not recorded");
+    syndrome_expect(0, 0, FAULT_WALK_ABORT, 1, "faults 1, 2 and 4 not recorded");
     request = make_lookup(8'h0b, 20'h0_2222, 8'h9d, 1);
     lookup_and_wait(0, request);
     idle(20);
@@ -1113,9 +1159,42 @@
     reg_write_word(REG_CTRL, 32'h0);
     lookup_and_wait(0, make_lookup(8'h08, 20'h0_3333, 8'h01, 0));
     idle(20);
-    syndrome_expect(0, 0, 0, 0, "fault 6 not recorded");
+    syndrome_expect(0, 0, FAULT_GPT_ABORT, 0, "fault 6 not recorded");
+    reg_expect(REG_SYND_VA, request.va[31:0], "SYND_VA kept");
     reg_write_word(REG_CTRL, 32'h1);
-    check(errors == errors_mark, "syndrome", "first fault 3 or 5 recorded with port and VA, overflow, RW1C clear");
+    check(errors == errors_mark, "syndrome",
+          "first fault 3 or 5 recorded with port and VA, overflow, RW1C clear keeping code, port and VA");
+
+    // Both ports transfer an abort at the same edge. The block may record the answers in the
+    // order it made them, which the ports do not show, so with the data port's lookup accepted
+    // first either record is taken. With the instruction port's first, it must be recorded.
+    errors_mark = errors;
+    for (int round = 0; round < 2; round++) begin
+      lookup_t instruction_lookup;
+      lookup_t data_lookup;
+      instruction_lookup = make_lookup(8'h0b, 20'h0_2300 + 20'(round), 8'h31, 1);
+      data_lookup = make_lookup(8'h08, 20'h0_2400 + 20'(round), 8'h45, 2);
+      reg_write_word(REG_SYNDROME, 32'h8000_0000);
+      rsp_ready_percent = '{0, 0};
+      if (round == 0) lookup_on(1, data_lookup);
+      else lookup_on(0, instruction_lookup);
+      idle(40);
+      if (round == 0) lookup_on(0, instruction_lookup);
+      else lookup_on(1, data_lookup);
+      while (!(itlb_rsp_valid && dtlb_rsp_valid)) @(negedge clk);
+      idle(2);
+      rsp_ready_percent = '{100, 100};
+      wait_quiet("same-cycle syndrome");
+      idle(20);
+      reg_read_word(REG_SYNDROME, data);
+      reg_read_word(REG_SYND_VA, kept_va);
+      if (data !== {2'b11, 18'h0, data[0] ? FAULT_WALK_ABORT : FAULT_GPT_ABORT, 7'h0, data[0]} ||
+          kept_va !== (data[0] ? data_lookup.va[31:0] : instruction_lookup.va[31:0]) || (round == 1 && data[0]))
+        fail($sformatf("same-cycle records, %s port's lookup first: SYNDROME %h, SYND_VA %h", round == 0 ? "data" :
+                       "instruction", data, kept_va));
+    end
+    check(errors == errors_mark, "syndrome-same-cycle",
+          "aborts transferred on both ports at one edge: one recorded with its own code and VA, the instruction port's when accepted first, and overflow");
 
     // enable and base written during traffic
     errors_mark = errors;
@@ -1290,6 +1369,59 @@
     check(errors == errors_start, "reg-ack-across-core-reset",
           "reg_ack and reg_rdata held until reg_req fell, write not repeated");
 
+    // A core reset at swept points of a write. A write acknowledged before the reset is
+    // cleared by it, and one acknowledged after the reset has ended must be in place. An
+    // acknowledge that rises during the reset was already crossing to clk_reg, so either
+    // value is taken then.
+    errors_start = errors;
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [31:0] written;
+      bit acknowledged;
+      int request_cycle;
+      int reset_cycle;
+      int release_cycle;
+      int ack_cycle;
+      written = {16'h0, 16'h1357 + 16'(trial * 2731)};
+      fork
+        reg_access(1'b1, REG_GPT_BASE_HI, written, 0, data, aborted);
+        begin
+          while (!reg_req) @(negedge clk);
+          request_cycle = cycle;
+          #(0.13 + 1.9 * trial);
+          acknowledged = reg_ack;
+          reset_cycle = cycle;
+          rst_n = 1'b0;
+          #(12.3);
+          release_cycle = cycle;
+          rst_n = 1'b1;
+        end
+      join
+      ack_cycle = reg_ack_rise_cycle;
+      idle(20);
+      reg_read_word(REG_GPT_BASE_HI, data);
+      if (acknowledged ? data !== 32'h0 : ack_cycle > release_cycle ? data !== written : data !== 32'h0 && data !== written)
+        fail($sformatf("core reset from cycle %0d to %0d into a write of %h to GPT_BASE_HI requested at %0d and acknowledged at %0d left %h",
+                       reset_cycle, release_cycle, written, request_cycle, ack_cycle, data));
+      else if (!acknowledged && ack_cycle <= release_cycle && data === 32'h0)
+        $display("note: a write acknowledged at cycle %0d, inside the core reset from %0d to %0d, was lost", ack_cycle,
+                 reset_cycle, release_cycle);
+    end
+    check(errors == errors_start, "core-reset-cut-write",
+          "16 writes cut by a core reset: cleared when acknowledged before it, in place when acknowledged after it");
+
+    // In test mode rst_n reaches the flops directly
+    errors_start = errors;
+    clear_statistics();
+    test_mode = 1'b1;
+    pulse_core_reset(8.6);
+    idle(12);
+    test_mode = 1'b0;
+    reg_expect(REG_GPT_BASE_HI, 32'h0, "GPT_BASE_HI after a core reset in test mode");
+    lookup_and_wait(0, working_set[5]);
+    lookup_and_wait(1, working_set[6]);
+    check(errors == errors_start && fault_count[0][FAULT_DISABLED] == 1 && fault_count[1][FAULT_DISABLED] == 1,
+          "test-mode-reset", "core reset with test_mode high, registers cleared and both ports answering");
+
     // traffic again after enabling
     enable_block();
     set_responders(2, 20, 2, 20);
@@ -1451,6 +1583,260 @@
     check(errors == errors_mark, "channel-rules", "all channels stalled at random, payloads held, no beat lost or repeated");
   endtask
 
+  // Replacement model, cache 0 for the translation cache and 1 for the GPC. Each set holds
+  // page numbers of its own list in replace_page, -1 for an invalid way.
+  int          replace_resident [2][256][4];
+  logic [2:0]  replace_state [2][256];
+  int          replace_expected [2][256][8];
+  int          replace_base [2][256][8];
+  lookup_t     replace_page [2][256][8];
+
+  function automatic int replace_misses(int cache, int set, int page);
+    return cache == 0 ? walks_of(replace_page[cache][set][page]) :
+                        fetches_of(descriptor_index_of(replace_page[cache][set][page]));
+  endfunction
+
+  function automatic void replace_clear(int cache);
+    for (int set = 0; set < 256; set++) begin
+      for (int way = 0; way < 4; way++) replace_resident[cache][set][way] = -1;
+      replace_state[cache][set] = 3'b000;
+    end
+  endfunction
+
+  function automatic void replace_reset(int cache, int pages);
+    replace_clear(cache);
+    for (int set = 0; set < 256; set++) begin
+      for (int page = 0; page < pages; page++) begin
+        replace_expected[cache][set][page] = 0;
+        replace_base[cache][set][page] = replace_misses(cache, set, page);
+      end
+    end
+  endfunction
+
+  function automatic int replace_victim(int cache, int set);
+    int ways;
+    ways = cache == 0 ? 4 : 2;
+    for (int way = 0; way < ways; way++) if (replace_resident[cache][set][way] < 0) return way;
+    if (cache == 1) return int'(replace_state[cache][set][0]);
+    return replace_state[cache][set][0] ? 2 + int'(replace_state[cache][set][2]) : int'(replace_state[cache][set][1]);
+  endfunction
+
+  function automatic void replace_touch(int cache, int set, int way);
+    logic [1:0] used;
+    used = 2'(way);
+    if (cache == 1) replace_state[cache][set][0] = ~used[0];
+    else begin
+      replace_state[cache][set][0] = ~used[1];
+      if (used[1]) replace_state[cache][set][2] = ~used[0];
+      else replace_state[cache][set][1] = ~used[0];
+    end
+  endfunction
+
+  function automatic void replace_model(int cache, int set, int page);
+    int way;
+    way = -1;
+    if (page < 0) return;
+    for (int i = 0; i < 4; i++) if (replace_resident[cache][set][i] == page) way = i;
+    if (way < 0) begin
+      way = replace_victim(cache, set);
+      replace_resident[cache][set][way] = page;
+      replace_expected[cache][set][page]++;
+    end
+    replace_touch(cache, set, way);
+  endfunction
+
+  // One lookup of a page of a set, predicted in the model. All lookups of a set go to one
+  // port, 128 apart, so each is answered before the next one of its set is accepted.
+  task automatic replace_access(int cache, int set, int page, bit any_access = 1'b0);
+    lookup_t request;
+    request = replace_page[cache][set][page];
+    request.access = 3'(rand_below(8));
+    if (cache == 1 && !any_access)
+      while (!permission_allows(walk_now(request).perm, request.access)) request.access = 3'(rand_below(8));
+    replace_model(cache, set, cache == 1 && !permission_allows(walk_now(request).perm, request.access) ? -1 : page);
+    lookup_on(set % 2, request);
+  endtask
+
+  function automatic bit replace_page_resident(int cache, int set, int page);
+    for (int way = 0; way < 4; way++) if (replace_resident[cache][set][way] == page) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int replace_absent(int cache, int set);
+    for (int page = 0; page < 8; page++) if (!replace_page_resident(cache, set, page)) return page;
+    return 0;
+  endfunction
+
+  // One granule purge in every GPC set, of the descriptor in way ((set / 2) mod 2) or, when
+  // remove is 0, of a descriptor that is not resident, which leaves the set as it is
+  task automatic replace_purge_gpc(bit remove);
+    int target;
+    int page;
+    wait_quiet("replacement");
+    target = acks_taken;
+    for (int set = 0; set < 256; set++) begin
+      if (remove) begin
+        page = replace_resident[1][set][(set / 2) % 2];
+        replace_resident[1][set][(set / 2) % 2] = -1;
+      end else page = replace_absent(1, set);
+      purge(PURGE_GRANULE, {descriptor_index_of(replace_page[1][set][page]), 4'h0});
+      target++;
+    end
+    wait_acks(target, 20000);
+    if (acks_taken < target) fail("replacement: granule purges not acknowledged");
+  endtask
+
+  task automatic replace_verdict(int cache, int pages, string name, bit extra_fine, string extra);
+    int expected_total;
+    int seen_total;
+    int seen;
+    int wrong;
+    string what;
+    expected_total = 0;
+    seen_total = 0;
+    wrong = 0;
+    for (int set = 0; set < 256; set++)
+      for (int page = 0; page < pages; page++) begin
+        seen = replace_misses(cache, set, page) - replace_base[cache][set][page];
+        expected_total += replace_expected[cache][set][page];
+        seen_total += seen;
+        if (seen != replace_expected[cache][set][page]) begin
+          wrong++;
+          if (wrong <= 4)
+            $display("%s: set %0d page %0d (%s) missed %0d times, %0d expected", name, set, page,
+                     lookup_text(replace_page[cache][set][page]), seen, replace_expected[cache][set][page]);
+        end
+      end
+    what = cache == 0 ? "walks" : "fetches";
+    check(wrong == 0 && extra_fine, name, $sformatf("256 sets: %0d %s, %0d predicted by the replacement order, %0d pages off%s",
+                                                    seen_total, what, expected_total, wrong, extra));
+  endtask
+
+  // Every TLB set gets four pages, touched in one of the 24 orders, then a fifth page. For
+  // each way w, a hit on w and one on the other half point the state at the sibling of w,
+  // which a new page must replace, and w must still hit. The page in way (set mod 4) is hit
+  // last, so that the state points away from it, and a purge by VMID then removes it. The
+  // next new page must fill that way, and the other three stay. The model is run once
+  // beforehand to find the purged pages, which alone get the VMID 0404.
+  task automatic check_replacement_tlb();
+    int plan [256][36];
+    int step;
+    int order [4];
+    int code;
+    int purged;
+    int kept;
+    int remaining [$];
+    replace_clear(0);
+    for (int set = 0; set < 256; set++) begin
+      code = set % 24;
+      remaining = '{0, 1, 2, 3};
+      for (int i = 0; i < 4; i++) begin
+        order[i] = remaining[code % (4 - i)];
+        remaining.delete(code % (4 - i));
+        code /= 4 - i;
+      end
+      for (step = 0; step < 25; step++) begin
+        if (step < 4) plan[set][step] = step;
+        else if (step < 8) plan[set][step] = order[step - 4];
+        else if (step == 8) plan[set][step] = 4;
+        else case ((step - 9) % 4)
+          0, 3: plan[set][step] = replace_resident[0][set][(step - 9) / 4];
+          1: plan[set][step] = replace_resident[0][set][((step - 9) / 4) ^ 2];
+          default: plan[set][step] = replace_absent(0, set);
+        endcase
+        replace_model(0, set, plan[set][step]);
+      end
+      plan[set][25] = replace_resident[0][set][set % 4];
+      replace_model(0, set, plan[set][25]);
+      replace_resident[0][set][set % 4] = -1;
+      plan[set][26] = 6;
+      kept = 27;
+      for (int way = 0; way < 4; way++) if (way != set % 4) plan[set][kept++] = replace_resident[0][set][way];
+      for (step = 30; step < 36; step++) plan[set][step] = rand_below(7);
+      for (int page = 0; page < 7; page++)
+        replace_page[0][set][page] = make_lookup(page % 2 == 0 ? 8'h10 : 8'h0d, 20'h9_0000 + 20'(page << 12) + 20'(set),
+                                                 8'(set), page == plan[set][25] ? 6 : (set + page) % 6);
+    end
+
+    purge_and_wait(PURGE_TLB_ALL);
+    replace_reset(0, 7);
+    for (step = 0; step < 26; step++) for (int set = 0; set < 256; set++) replace_access(0, set, plan[set][step]);
+    wait_quiet("replacement");
+    purge_and_wait(PURGE_TLB_VMID, '0, 16'h0, 16'h0404, SEC_REALM);
+    for (int set = 0; set < 256; set++) replace_resident[0][set][set % 4] = -1;
+    for (step = 26; step < 36; step++) for (int set = 0; set < 256; set++) replace_access(0, set, plan[set][step]);
+    wait_quiet("replacement");
+    replace_verdict(0, 7, "replacement-tlb", 1'b1, "");
+  endtask
+
+  // Four 1 GB pages give four descriptors in every GPC set (PA[23:16] equals VA[23:16]). VA[15:12]
+  // is chosen so that the 1,024 lookups fill each translation cache set with exactly four pages,
+  // and every lookup of the check hits there. The pages have random permissions, and a lookup
+  // refused with a permission fault must leave the GPC set as it is.
+  task automatic check_replacement_gpc();
+    lookup_t request;
+    lookup_t gigabyte [4];
+    logic [9:0] block;
+    int found;
+    int walks_start;
+    bit distinct;
+    purge_and_wait(PURGE_TLB_ALL);
+    found = 0;
+    for (int candidate = 0; candidate < 1024 && found < 4; candidate++) begin
+      request = make_lookup(8'h0e, {10'(candidate), 10'h000}, 8'h00, 0);
+      block = walk_now(request).pa[27:18];
+      distinct = walk_now(request).perm != 4'hf && walk_now(request).perm[0];
+      for (int i = 0; i < found; i++) if (walk_now(gigabyte[i]).pa[27:18] == block) distinct = 1'b0;
+      if (distinct) gigabyte[found++] = request;
+    end
+    if (found < 4) begin
+      fail($sformatf("bench: found %0d of 4 pages for the GPC replacement check", found));
+      return;
+    end
+    for (int set = 0; set < 256; set++)
+      for (int page_number = 0; page_number < 4; page_number++) begin
+        request = gigabyte[page_number];
+        request.va[17:0] = {6'h00, 8'(set), 4'(set >> 4)};
+        replace_page[1][set][page_number] = request;
+      end
+
+    for (int set = 0; set < 256; set++)
+      for (int page_number = 0; page_number < 4; page_number++) lookup_on(set % 2, replace_page[1][set][page_number]);
+    wait_quiet("replacement");
+    purge_and_wait(PURGE_GPC_ALL);
+    replace_reset(1, 4);
+    walks_start = walks_total;
+
+    // fills, a hit, an eviction and random lookups, some of them refused
+    for (int step = 0; step < 11; step++)
+      for (int set = 0; set < 256; set++) begin
+        if (step < 2) replace_access(1, set, step);
+        else if (step == 2) replace_access(1, set, set % 2);
+        else if (step == 3) replace_access(1, set, 2);
+        else replace_access(1, set, rand_below(4), 1'b1);
+      end
+
+    // A purge that removes nothing leaves the LRU bit, tried with the bit at 0 and at 1. The
+    // next new descriptor must replace the way not hit last.
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < 256; set++) replace_access(1, set, replace_resident[1][set][(set + round) % 2]);
+      replace_purge_gpc(1'b0);
+      for (int set = 0; set < 256; set++) replace_access(1, set, replace_absent(1, set));
+      for (int set = 0; set < 256; set++) replace_access(1, set, replace_resident[1][set][(set + round) % 2]);
+    end
+
+    // The way purged was hit last, so the LRU bit points at the other, but the next new
+    // descriptor must take the invalid way
+    for (int set = 0; set < 256; set++) replace_access(1, set, replace_resident[1][set][(set / 2) % 2]);
+    replace_purge_gpc(1'b1);
+    for (int set = 0; set < 256; set++) replace_access(1, set, replace_absent(1, set));
+    for (int set = 0; set < 256; set++) replace_access(1, set, replace_resident[1][set][1 - (set / 2) % 2]);
+    for (int step = 0; step < 5; step++) for (int set = 0; set < 256; set++) replace_access(1, set, rand_below(4), 1'b1);
+    wait_quiet("replacement");
+    replace_verdict(1, 4, "replacement-gpc", walks_total == walks_start,
+                    $sformatf(", %0d walks", walks_total - walks_start));
+  endtask
+
   // Every TLB set filled with four pages and every GPC set with two descriptors, read back
   // as hits, purged, and read again with fresh walks and fetches.
   task automatic run_capacity();
@@ -1462,7 +1848,7 @@
     int walks_start;
     int fetches_start;
     bit used [8];
-    start_run(40000);
+    start_run(80000);
     set_responders(2, 8, 2, 8);
     purge_and_wait(PURGE_TLB_ALL);
 
@@ -1523,6 +1909,9 @@
     warm(0, working_size);
     check(fetches_total - fetches_start == 512, "gpc-purge-every-set",
           $sformatf("after a GPC purge the 512 descriptors took %0d fetches", fetches_total - fetches_start));
+
+    check_replacement_tlb();
+    check_replacement_gpc();
   endtask
 
   // everything at once

@@ -209,6 +209,7 @@ module smiltene_tlb_tb;
   int          base_pending = -1;
   logic        reg_req_seen = 1'b0;
   logic        reg_ack_seen = 1'b0;
+  int          reg_ack_rise_cycle = 0;
 
   // purge source
   purge_t inv_queue [$];
@@ -220,6 +221,8 @@ module smiltene_tlb_tb;
   bit reset_seen = 1'b0;
   bit reset_outputs_reported = 1'b0;
   bit rsp_ready_reported = 1'b0;
+  int reset_accepted [2] = '{0, 0};
+  int reset_purges = 0;
   bit id_before_reset [IDS];
   int ids_reused_after_reset = 0;
 
@@ -339,6 +342,7 @@ module smiltene_tlb_tb;
     end
     if (reg_ack && !reg_ack_seen && !rst_n && reset_edges >= 16) fail("reg_ack rose during a core reset");
     if (reg_ack && !reg_ack_seen) begin
+      reg_ack_rise_cycle = cycle;
       if (ctrl_pending >= 0) ctrl_committed = ctrl_pending;
       if (base_pending >= 0) base_committed = base_pending;
       ctrl_pending = -1;
@@ -453,9 +457,15 @@ module smiltene_tlb_tb;
       else if ({gpt_req_id, gpt_req_addr} != gpt_previous) fail("fetch request changed while waiting");
     end
     if (ack_waiting && !inv_ack_valid) fail("inv_ack_valid fell before the transfer");
-    if (since_reset >= 16 && (!ptw_rsp_ready || !gpt_rsp_ready) && !rsp_ready_reported) begin
+    if (since_reset >= 8 && (!ptw_rsp_ready || !gpt_rsp_ready) && !rsp_ready_reported) begin
       fail($sformatf("ptw_rsp_ready %b gpt_rsp_ready %b out of reset", ptw_rsp_ready, gpt_rsp_ready));
       rsp_ready_reported = 1'b1;
+    end
+    if (since_reset == 8) begin
+      for (int port = 0; port < 2; port++)
+        if (accepted_total[port] == reset_accepted[port] && !req_ready_of(port))
+          fail($sformatf("port %0d req_ready still low 8 cycles after the core reset", port));
+      if (purges_accepted == reset_purges && !inv_req_ready) fail("inv_req_ready still low 8 cycles after the core reset");
     end
   endfunction
 
@@ -479,13 +489,10 @@ module smiltene_tlb_tb;
     int mode;
     entry = walk_now(request);
     answer = entry;
-    // A faulting answer carries random address, attributes and permissions, but the size and
-    // global bit of the region, because a purge may be matched against them.
+    // the rest of a faulting answer is ignored, so it is random
     if (entry.fault != 2'd0) begin
       answer = walk_t'({rand64(), rand64()});
       answer.fault = entry.fault == 2'd1 ? 2'd1 : 2'(2 + rand_below(2));
-      answer.size = entry.size;
-      answer.global_page = entry.global_page;
       return answer;
     end
     if (entry.size == 2'd3) begin
@@ -818,6 +825,8 @@ module smiltene_tlb_tb;
         abandon_core();
         reset_outputs_reported = 1'b0;
         rsp_ready_reported = 1'b0;
+        reset_accepted = accepted_total;
+        reset_purges = purges_accepted;
       end
       if (reset_edges >= 2) check_outputs_idle("core reset low");
       lookup_valid[0] <= 1'b0;
@@ -826,7 +835,7 @@ module smiltene_tlb_tb;
       last_ack_progress = cycle;
     end else begin
       reset_edges = 0;
-      if (reset_seen && since_reset < 2) check_outputs_idle("first cycles after core reset");
+      if (reset_seen && since_reset < 2 && !test_mode) check_outputs_idle("first cycles after core reset");
       core_edge();
       since_reset++;
     end

@@ -191,6 +191,7 @@ package tlb_ref_pkg;
     set_region(8'h0b, REGION_4K,        8'h1b, 4'hf);
     set_region(8'h0c, REGION_4K,        8'h1c, 4'hf);
     set_region(8'h0d, REGION_4K,        8'h13, 4'h0);
+    set_region(8'h0e, REGION_1G,        8'h16, 4'h0);
     set_region(8'h10, REGION_4K,        8'h20, 4'hf);
 
     set_pool(8'h11, POOL_MOSTLY, 8);
