@@ -16,7 +16,7 @@ export RTL_FILES := $(call design,files)
 export RTL_INC := $(call design,inc)
 export RTL_DEFINES := $(call design,defines)
 
-.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed picture ci-flow \
+.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed cts picture ci-flow \
         check-stack check-floorplan sources early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -56,6 +56,8 @@ $(eval $(call settings,place,$(VIEWS) PORT_BUFFER PLACE_DENSITY MAX_FANOUT PIN_L
   PINS_WEST PIN_SPAN_NORTH PIN_SPAN_SOUTH))
 $(eval $(call settings,stitch,$(VIEWS) PORT_BUFFER SCAN_CHAINS SCAN_REGISTER_CHAIN SCAN_CORE_CLOCK SCAN_REGISTER_CLOCK))
 $(eval $(call settings,legalize,$(VIEWS) MAX_FANOUT SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
+$(eval $(call settings,cts,$(VIEWS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_BUFFER_DISTANCE CTS_MACRO_SINKS CTS_HOLD_MARGIN_PS SETUP_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
 
 STAGE_INPUTS := flow/open.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(TECH_LEF) $(LAYER_RC)
 
@@ -113,6 +115,13 @@ $(RESULTS)/7_placed.odb $(RESULTS)/7_placed.def &: $(call hashed,flow/legalize.t
     $(RESULTS)/6_stitch.odb) $(HASHES)/settings/legalize.txt
 	$(call run,$(OPENROAD) flow/legalize.tcl,7_placed)
 	@cat $(RESULTS)/reports/placed.txt
+
+# Clock tree and timing repair after it
+cts: $(RESULTS)/8_cts.odb
+$(RESULTS)/8_cts.odb: $(call hashed,flow/cts.tcl $(STAGE_INPUTS) $(RESULTS)/7_placed.odb) \
+    $(HASHES)/settings/cts.txt
+	$(call run,$(OPENROAD) flow/cts.tcl,8_cts)
+	@cat $(RESULTS)/reports/cts.txt
 
 picture: $(RESULTS)/7_placed.png
 $(RESULTS)/7_placed.png: $(call hashed,scripts/layout_picture.py $(RESULTS)/7_placed.def $(KIT)/asap7.lyt)

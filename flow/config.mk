@@ -107,3 +107,17 @@ export HOLD_MARGIN_PS := 10
 # many moves (-1 for no limit), so that a short run can bound its time.
 export SETUP_REPAIR_PCT := 100
 export SETUP_REPAIR_MOVES := 1000
+
+# Clock tree
+#
+# The tree is built in LVT from the strong buffers, with its wires estimated
+# on M5. The twelve SRAM clock pins are taken off clk for the build and put
+# back on the leaf level.
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_BUFFERS := $(foreach drive,4f 6f 12f,BUFx$(drive)_ASAP7_75t_$(firstword $(SYNTH_VT)))
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_BUFFER_DISTANCE := 60
+export CTS_MACRO_SINKS := 12
+export CTS_HOLD_MARGIN_PS := 5

@@ -42,3 +42,14 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 58,649
      - 8,482.6
      - ``place_02_depth8.rst``
+   * - cts-01
+     - trial
+     - clock tree
+     - +0.06 before hold repair
+     - not read
+     - +5.0
+     - not routed
+     - not routed
+     - about 67,500
+     - not read
+     - ``cts_01_trial.rst``
