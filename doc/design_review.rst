@@ -72,8 +72,9 @@ Findings of the first review
      - A clock spine fed from the west edge gives about 168 ps of
        west-to-east skew.
      - An unloaded trunk to the centre, then balanced east and west arms.
-     - skew script on the clock-tree database (not yet run: the flow stops
-       at placement)
+     - the clock-tree trial cts-01 in ``runs/``, which built the stock tree
+       and measured 126.5 ps at SS, so the finding still stands; the planned
+       trunk and a skew script are not written yet
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
@@ -101,8 +102,8 @@ Findings of the first review
        hold buffers and macro setup.
      - S1 and S5 get about 430 ps of logic. The grant comes from registered
        state, and the fill victim is chosen a cycle ahead.
-     - placed timing at SS, with the S1 and S5 paths in the placement run
-       record
+     - placed timing at SS, with the S1 and S5 paths in the run record
+       place-02 (+31.6 ps and +269.7 ps with ideal clocks)
    * - DR-12
      - low
      - Two fills to one full set in consecutive cycles read the same
@@ -165,8 +166,8 @@ Findings of the second review
        after the acknowledge with a purged translation.
      - Admission reopens once the last purge op has retired and its valid
        clears are visible, before and independently of the acknowledge.
-     - bench run ``purge``; the pipeline model (both wrong readings as
-       switches)
+     - bench run ``purge``, check purge-admission; the pipeline model,
+       with both wrong readings as switches
    * - SR-2
      - high
      - After a core reset alone, lookups ran with the protection enable and
@@ -175,7 +176,7 @@ Findings of the second review
      - The reset values are stated, and while ``CTRL.gpc_en`` is 0 every
        lookup is answered with fault 6, with no walk, no fetch and nothing
        cached.
-     - bench runs ``regs`` and ``reset_core``
+     - bench run ``regs``, check gpc-disabled, and run ``reset_core``
    * - SR-3
      - medium
      - The walk answer's PA could be the large page's base or the requested
@@ -183,7 +184,8 @@ Findings of the second review
        fragment with the base.
      - The PA bits below the returned page size are taken from the
        requested VA. The walker may return either form.
-     - bench run ``misses`` (2 MB and 1 GB answers in both forms)
+     - bench run ``misses``, check large-pages (2 MB and 1 GB answers in
+       both forms)
    * - SR-4
      - medium
      - A register-domain reset during a crossing write cleared the bridge's
@@ -192,7 +194,8 @@ Findings of the second review
      - The bridge's address and data flops have no reset, and each reset
        that enters the other domain passes two plain flops after its
        synchronizer, so its assertion is synchronous too.
-     - bench run ``reset_reg``
+     - bench run ``reset_reg``, check register-reset-cut-write (the race
+       itself needs real delays and is covered by the structure)
    * - SR-5
      - medium
      - A core reset dropped ``reg_ack`` while ``reg_req`` was still high,
@@ -200,4 +203,6 @@ Findings of the second review
        its acknowledge as the next request's.
      - An acknowledge already high is held, with its read data, until
        ``reg_req`` falls. Only requests not yet acknowledged wait.
-     - bench run ``reset_core``
+     - bench run ``reset_core``, check reg-ack-across-core-reset. A write
+       whose acknowledge rises just after ``rst_n`` falls can still be
+       lost, which is an open item

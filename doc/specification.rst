@@ -569,16 +569,86 @@ ports are in the RTL and ``scan_out`` is 0 until the flow stitches the chains.
 Floorplan
 ---------
 
-The floorplan is added here with the first placed run.
+The block is a strip with a 5:1 outline whose long edges face the load-store
+unit (north) and the L2 complex (south). Its core area is the scan netlist's
+cell area plus the macros' 7,724.6 um2, over a starting utilization of 50%.
+With the latest synthesis (8,303.0 um2 of cells once every flop is its SDFH
+scan twin) that is 32,055 um2, which gives a die of 413.7 x 82.6 um and a core
+of 409.4 x 78.3 um (place-02 in ``runs/``). The outline follows each new
+synthesis until RTL freeze and is fixed then.
+
+The twelve macros, each 42 um tall, stand in one row across the middle of the
+core, so about 18 um of rows remain above and below them. Each way is a
+facing pair: the tag macro mirrored (MY, pins east), a channel of 15 um, then
+the data macro (R0, pins west), so that each way compares and masks in its
+own channel and sends only its 64 masked bits to the centre. Pairs abut back
+to back. From west to east:
+
+===========  =========================  ================================
+way          tag macro                  data macro
+===========  =========================  ================================
+TLB way 0    ``fakeram_256x64``, MY     ``fakeram_256x64``, R0
+TLB way 1    ``fakeram_256x64``, MY     ``fakeram_256x64``, R0
+GPC way 0    ``fakeram7_256x32``, MY    ``fakeram_256x64``, R0
+GPC way 1    ``fakeram7_256x32``, MY    ``fakeram_256x64``, R0
+TLB way 2    ``fakeram_256x64``, MY     ``fakeram_256x64``, R0
+TLB way 3    ``fakeram_256x64``, MY     ``fakeram_256x64``, R0
+===========  =========================  ================================
+
+The row is 4 x 48.4 + 2 x 40.1 = 273.9 um long, which leaves about 67 um of
+full-height rows at each end. The GPC pairs sit at the centre, where the
+four TLB ways' outputs meet. The macros are placed by a script that finds
+them by name and orientation, with a 2 um halo.
+
+Pins are placed by script. The lookup ports are on the north edge over the
+centre, the walk, descriptor and invalidation ports on the south edge, and
+the register port, clocks, resets and scan ports on the west edge, with
+``clk`` at mid-height. The east edge has no pins.
+
+The power grid has M1 and M2 rails along the rows, M5 straps every 5.4 um
+running north to south over cells and macros (crossing the macros' M4 supply
+bars), M6 straps every 5.4 um east to west, and M7 straps every 5.44 um north
+to south. The package bumps land on M7 on a 40 um grid, VDD and VSS in a
+checkerboard, in two rows, and are given to sign-off as feed points.
+
+The strap sizes follow from the 3% static drop a rail, which is 21 mV at the
+typical corner's 0.7 V. At about 40 mW of logic over the strip plus 16.8 mW of
+macros, each of the nine or ten bumps of a rail feeds about 6 mA. A 0.544 um M7
+strap of each net every 5.44 um is 4.0 ohm a square a net, so current spread
+over 20 um drops about 1.6 mV and over 40 um about 6.4 mV. The 0.288 um M6
+pairs every 5.4 um are 7.1 ohm a square a net, 2.8 mV over 20 um. That leaves
+about half of the budget for the vias and the M5, M2 and M1 rails, and 75% of
+the M7 tracks and 84% of the M6 tracks to signals.
 
 Clocking
 --------
 
-The clock tree and its skew budget are added here with the first clock-tree
-run.
+``clk`` enters on the west edge at mid-height. The plan is an unloaded trunk
+to the centre of the strip, where balanced east and west arms start, so that
+latency does not grow with the distance from the pin, with leaf clusters built
+by location and the macros' clock pins on the same leaf level as the flops.
+The targets are at most about 300 ps of insertion at SS and 80 ps of core skew,
+macro clock pins included. The first trial (cts-01 in ``runs/``) built the
+stock tree instead, with the macro pins hung on the leaf level, and reached
+360 to 486 ps of insertion and 126.5 ps of skew at SS, so the planned trunk is
+still needed. ``clk_reg`` has a small tree of its own.
+
+The block is one flat level, so its flat timing is the sign-off timing.
 
 Budgets
 -------
 
-The cell, timing and power budgets are added here from the first synthesis and
-placement.
+Cells. The first synthesis at ``WALK_DEPTH`` 16 had 70,776 cells and 12,472
+flops, and its placement 78,965 cells. At ``WALK_DEPTH`` 8, the lowest that
+the plan allows, synthesis gives 57,387 cells with 11,038 flops and placement
+58,649. That is the nearest to the planned 48,000, so ``WALK_DEPTH`` is 8.
+
+Timing. Each stage has one core period of 1,000 ps, less 30 ps of uncertainty
+and the capture register's setup, with 5% OCV on cells and nets and 10% on the
+macros, whose Liberty is a typical-only view. S1 and S5 drive the macros from
+the registered grant and need the macros' 50 ps setup, so they carry the least
+logic. At placement S1 has 31.6 ps of slack and S5 269.7 ps (place-02).
+Port budgets count from the mean clock arrival at the registers.
+
+SLVT cells may be at most 28% of the cells. LVT is the default, and placement
+used 0.25% SLVT.
