@@ -53,3 +53,14 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - about 67,500
      - not read
      - ``cts_01_trial.rst``
+   * - place-03
+     - 3b50c90
+     - placed
+     - +7.1
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 58,336
+     - 8,398.7
+     - ``place_03_clean.rst``
