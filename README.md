@@ -36,7 +36,7 @@ is at placement, with ideal clocks.
 | macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | place-03 |
 | pin edges, macro order, scan chains, layers | as the plan | pass | `make check-floorplan`, place-03 |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `make test` |
-| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | bench engineer's run, not in CI |
+| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | `signoff run --only coverage` on this RTL and bench, not in CI |
 | core clock skew | <= 80 ps | 126.5 ps at SS with the stock tree (trial, before repair) | cts-01 |
 | static IR drop per rail | <= 3% | not run | |
 | signal and supply layers | M1 to M7 | M2 to M7 set for routing; not routed | |
