@@ -204,5 +204,6 @@ Findings of the second review
      - An acknowledge already high is held, with its read data, until
        ``reg_req`` falls. Only requests not yet acknowledged wait.
      - bench run ``reset_core``, check reg-ack-across-core-reset. A write
-       whose acknowledge rises just after ``rst_n`` falls can still be
-       lost, which is an open item
+       that completes in the core just before a core reset is still
+       acknowledged during the reset and then cleared by it, which is an
+       open item
