@@ -169,6 +169,39 @@ For example, after the fills of ways 0 to 3 and the order 0, 1, 2, 3 the state
 points at way 0, so the fifth page replaces the first page, and only that page
 is walked again when it is next looked up.
 
+Coverage
+--------
+
+Line and branch coverage is taken over all twelve runs together, with every
+instance of a module counted once. From RTL freeze on it must stay at 90% of
+lines and 90% of branches, and CI checks it together with the bench and the
+mutants. Nothing is excluded. The run ``signoff run signoff/smiltene_tlb.toml
+--only coverage`` on the current RTL reached:
+
+========  ==========  =====
+measure   reached     share
+========  ==========  =====
+lines     792 of 796  99.5%
+branches  309 of 312  99.0%
+========  ==========  =====
+
+The places that no run reaches are these:
+
+=========================  ===========================================================
+place                      why it is not reached
+=========================  ===========================================================
+``gpc_check.sv`` 85, 86    Fault 7 from the TLB needs two ways of one set to hit one
+                           lookup. That takes tables that give a page another size or
+                           global bit in another ASID, and the bench's tables depend
+                           only on VA, VMID and security state.
+``gpc_check.sv`` 219, 220  Fault 7 from the GPC needs both ways to hold one
+                           descriptor, but a descriptor is fetched only while the
+                           GPC does not hold it and no fetch of it is out.
+``config_regs.sv`` 110     The syndrome registers run on a gated clock that is enabled
+                           only by the reset, a record or a clear, so the empty branch
+                           where none of them applies is never taken.
+=========================  ===========================================================
+
 Review findings
 ---------------
 

@@ -39,6 +39,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement, which rewires scan_out from its tie cells"
 
+# Register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.to_core_reg"]
+to = ["bridge.request_sync.first_stage_reg"]
+reason = "the request level of the four-phase handshake enters the core through the two flops of request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.acked_reg"]
+to = ["bridge.ack_sync.first_stage_reg"]
+reason = "the acknowledge level goes back to clk_reg through the two flops of ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.write_reg", "bridge.word_address[*]_reg", "bridge.write_data[*]_reg"]
+reason = "direction, address and write data are loaded only while the link is idle and held until the acknowledge returns, and the core takes them only on access, which follows from request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.core_read_data[*]_reg"]
+to = ["bridge.reg_rdata[*]_reg"]
+reason = "the core holds its read data from the access until the next request, and reg_rdata loads it only when ack_sync shows the acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.first_stage_reg", "core_reset.second_stage_reg",
+      "bridge.core_reset_sync.first_stage_reg", "bridge.core_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through a two-flop reset_sync on clk, and through a second one on clk_reg for the register side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["reg_reset.first_stage_reg", "reg_reset.second_stage_reg",
+      "bridge.reg_reset_sync.first_stage_reg", "bridge.reg_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "the register reset asserts at once and is released through a two-flop reset_sync on clk_reg, and through a second one on clk for the core side"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode is high in shift and bypasses the reset synchronizers, so the tester drives every flop reset straight from the pins"
+
 # Package feed points (make sources): bumps on a 40 um grid in two rows,
 # VDD and VSS in a checkerboard, each 16 um pad fed on the M7 straps under it
 [power]
