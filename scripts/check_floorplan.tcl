@@ -121,8 +121,10 @@ foreach bterm [$block getBTerms] {
         set side east
     } elseif {[$box yMax] >= [$die yMax]} {
         set side north
-    } else {
+    } elseif {[$box yMin] <= [$die yMin]} {
         set side south
+    } else {
+        set side inside
     }
     set wanted ""
     foreach {edge patterns} [list north $::env(PINS_NORTH) south $::env(PINS_SOUTH) west $::env(PINS_WEST)] {
