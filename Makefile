@@ -2,6 +2,10 @@
 
 include flow/config.mk
 -include model/model.mk
+-include flow/scan.mk
+-include flow/checks.mk
+-include flow/skew.mk
+-include flow/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -16,11 +20,11 @@ export RTL_FILES := $(call design,files)
 export RTL_INC := $(call design,inc)
 export RTL_DEFINES := $(call design,defines)
 
-.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed cts picture ci-flow \
-        check-stack check-floorplan sources early clean FORCE
+.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed tree cts groute droute final gds picture \
+        final-picture ci-flow check-stack check-floorplan sources early signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
-all: placed picture
+all: gds picture final-picture
 
 # Stages run again when the content of an input changes. Each input file has
 # a hash file that is rewritten only when the hash differs, and each stage
@@ -56,8 +60,15 @@ $(eval $(call settings,place,$(VIEWS) PORT_BUFFER PLACE_DENSITY MAX_FANOUT PIN_L
   PINS_WEST PIN_SPAN_NORTH PIN_SPAN_SOUTH))
 $(eval $(call settings,stitch,$(VIEWS) PORT_BUFFER SCAN_CHAINS SCAN_REGISTER_CHAIN SCAN_CORE_CLOCK SCAN_REGISTER_CLOCK))
 $(eval $(call settings,legalize,$(VIEWS) MAX_FANOUT SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
-$(eval $(call settings,cts,$(VIEWS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  CTS_BUFFER_DISTANCE CTS_MACRO_SINKS CTS_HOLD_MARGIN_PS SETUP_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
+$(eval $(call settings,groute,$(VIEWS) ROUTE_THREADS GRT_ADJUSTMENTS SETUP_MARGIN_PS SETUP_REPAIR_PCT \
+  SETUP_REPAIR_MOVES ROUTE_HOLD_MARGIN_PS))
+$(eval $(call settings,droute,$(VIEWS) ROUTE_THREADS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_ITERATIONS))
+$(eval $(call settings,final,$(VIEWS) FILL_CELLS RCX_RULES))
+$(eval $(call settings,gds,CELL_GDS DESIGN_NAME))
+$(eval $(call settings,tree,$(VIEWS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_GATE_BUFFER CTS_GATE_BRANCH_BUFFER CTS_STRONG_GATE CTS_CLUSTER_DIAMETER \
+  CTS_BUFFER_DISTANCE CTS_MACRO_SINKS))
+$(eval $(call settings,cts,$(VIEWS) CTS_WIRE_LAYER CTS_MACRO_SINKS CTS_HOLD_MARGIN_PS CTS_DELAY_BUFFER \
+  CTS_BALANCE_TOLERANCE_PS CTS_BALANCE_ROUNDS CTS_DELAY_STEP_PS CTS_BALANCE_SPREAD_PS SETUP_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
 
 STAGE_INPUTS := flow/open.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(TECH_LEF) $(LAYER_RC)
 
@@ -116,17 +127,52 @@ $(RESULTS)/7_placed.odb $(RESULTS)/7_placed.def &: $(call hashed,flow/legalize.t
 	$(call run,$(OPENROAD) flow/legalize.tcl,7_placed)
 	@cat $(RESULTS)/reports/placed.txt
 
-# Clock tree and timing repair after it
+# Clock tree, then leaf balancing and timing repair after it
+tree: $(RESULTS)/8_tree.odb
+$(RESULTS)/8_tree.odb: $(call hashed,flow/cts.tcl $(STAGE_INPUTS) $(RESULTS)/7_placed.odb) \
+    $(HASHES)/settings/tree.txt
+	$(call run,$(OPENROAD) flow/cts.tcl,8_tree)
+
 cts: $(RESULTS)/8_cts.odb
-$(RESULTS)/8_cts.odb: $(call hashed,flow/cts.tcl $(STAGE_INPUTS) $(RESULTS)/7_placed.odb) \
+$(RESULTS)/8_cts.odb: $(call hashed,flow/cts_repair.tcl $(STAGE_INPUTS) $(RESULTS)/8_tree.odb) \
     $(HASHES)/settings/cts.txt
-	$(call run,$(OPENROAD) flow/cts.tcl,8_cts)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,8_cts)
 	@cat $(RESULTS)/reports/cts.txt
+
+# Routing
+groute: $(RESULTS)/9_groute.odb
+$(RESULTS)/9_groute.odb: $(call hashed,flow/groute.tcl $(STAGE_INPUTS) $(RESULTS)/8_cts.odb) \
+    $(HASHES)/settings/groute.txt
+	$(call run,$(OPENROAD) flow/groute.tcl,9_groute)
+	@cat $(RESULTS)/reports/groute.txt
+
+droute: $(RESULTS)/10_route.odb
+$(RESULTS)/10_route.odb: $(call hashed,flow/droute.tcl $(STAGE_INPUTS) $(RESULTS)/9_groute.odb) \
+    $(HASHES)/settings/droute.txt
+	$(call run,$(OPENROAD) flow/droute.tcl,10_route)
+	@tail -3 $(LOGS)/10_route.log
+
+# Fill, extraction, hand-off netlist and GDS
+final: $(RESULTS)/final.odb
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(call hashed,flow/final.tcl \
+    $(STAGE_INPUTS) $(RESULTS)/10_route.odb) $(HASHES)/settings/final.txt
+	$(call run,$(OPENROAD) flow/final.tcl,11_final)
+
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.gds: $(call hashed,scripts/stream_gds.py $(RESULTS)/final.def $(KIT)/asap7.lyt) \
+    $(HASHES)/settings/gds.txt
+	$(call run,klayout -zz -r scripts/stream_gds.py -rd source_def=$(RESULTS)/final.def -rd lyt=$(KIT)/asap7.lyt \
+	  -rd cells="$(CELL_GDS)" -rd top=$(DESIGN_NAME) -rd out=$@,12_gds)
 
 picture: $(RESULTS)/7_placed.png
 $(RESULTS)/7_placed.png: $(call hashed,scripts/layout_picture.py $(RESULTS)/7_placed.def $(KIT)/asap7.lyt)
 	$(call run,klayout -zz -r scripts/layout_picture.py -rd layout=$(RESULTS)/7_placed.def \
 	  -rd lyt=$(KIT)/asap7.lyt -rd out=$@,picture)
+
+final-picture: $(RESULTS)/final.png
+$(RESULTS)/final.png: $(call hashed,scripts/route_picture.py $(RESULTS)/final.def $(KIT)/asap7.lyt)
+	$(call run,klayout -zz -r scripts/route_picture.py -rd layout=$(RESULTS)/final.def \
+	  -rd lyt=$(KIT)/asap7.lyt -rd out=$@,final_picture)
 
 # Floorplan and scan targets, on the placed design
 CHECK_ODB ?= $(RESULTS)/7_placed.odb
@@ -135,7 +181,7 @@ check-floorplan: $(CHECK_ODB)
 
 # The test command: the bench on the RTL, with mutants
 test:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage
 
 # The flow as far as CI takes it, with the early sign-off run
 ci-flow: placed check-floorplan early
@@ -143,6 +189,15 @@ ci-flow: placed check-floorplan early
 # Package feed points for signoff, from the grid
 sources: $(RESULTS)/4_pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl
+
+# The whole sign-off run on the final database and GDS, then the project's
+# own checks of the targets that signoff does not judge
+signoff: $(RESULTS)/final.odb $(RESULTS)/final.gds
+	signoff run signoff/$(DESIGN_NAME).toml
+
+own-checks: $(RESULTS)/final.odb $(RESULTS)/final.gds
+	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/final.odb
+	$(MAKE) check-slvt check-skew check-gds-layers scan-shift four-state
 
 early: $(RESULTS)/7_placed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/7_placed.odb

@@ -572,10 +572,11 @@ Floorplan
 The block is a strip with a 5:1 outline whose long edges face the load-store
 unit (north) and the L2 complex (south). Its core area is the scan netlist's
 cell area plus the macros' 7,724.6 um2, over a starting utilization of 50%.
-With the latest synthesis (8,303.0 um2 of cells once every flop is its SDFH
-scan twin) that is 32,055 um2, which gives a die of 413.7 x 82.6 um and a core
-of 409.4 x 78.3 um (place-02 in ``runs/``). The outline follows each new
-synthesis until RTL freeze and is fixed then.
+At RTL freeze the scan netlist has 8,232.5 um2 of cells (every flop counted
+as its SDFH scan twin), which with the macros is 31,914 um2 of core. That
+gives a core of 407.592 x 78.300 um and, with 2.16 um of margin on each side,
+a die of 411.912 x 82.620 um (4.99:1). The outline is now fixed
+(``FLOOR_DIE`` in ``flow/config.mk``); see RTL freeze below.
 
 The twelve macros, each 42 um tall, stand in one row across the middle of the
 core, so about 18 um of rows remain above and below them. Each way is a
@@ -623,17 +624,71 @@ the M7 tracks and 84% of the M6 tracks to signals.
 Clocking
 --------
 
-``clk`` enters on the west edge at mid-height. The plan is an unloaded trunk
-to the centre of the strip, where balanced east and west arms start, so that
-latency does not grow with the distance from the pin, with leaf clusters built
-by location and the macros' clock pins on the same leaf level as the flops.
-The targets are at most about 300 ps of insertion at SS and 80 ps of core skew,
-macro clock pins included. The first trial (cts-01 in ``runs/``) built the
-stock tree instead, with the macro pins hung on the leaf level, and reached
-360 to 486 ps of insertion and 126.5 ps of skew at SS, so the planned trunk is
-still needed. ``clk_reg`` has a small tree of its own.
+``clk`` enters on the west edge at mid-height. The tree builder's root buffer
+sits at the pin, and an unloaded trunk of repeaters carries the clock to the
+root of an H-tree at the middle of the registers, from which balanced east and
+west arms run out to leaf clusters of at most 24 registers within 40 um. Clock
+wires are estimated on M5, the layer that the trunk and arms route on.
+
+Three steps of our own follow the tree builder, in ``flow/cts.tcl`` and
+``flow/cts_repair.tcl``:
+
+* Gated branches. The builder gives each of the 97 clock gates (the 96 of the
+  RTL and one that placement repair cloned) an H-tree of its own, three levels
+  deep even for 64 registers within 15 um, which puts the gate's clock pin
+  about 90 ps ahead of its registers and takes that time from the enable path.
+  Each gated subtree is replaced by one buffer for each run of at most 24
+  registers in order of x. A gate with more than one run is upsized to
+  ``ICGx4`` and drives a branch buffer at the middle of its registers.
+* Macro clock pins. The twelve SRAM clock pins are taken off ``clk`` before the
+  build and each is then hung, through a buffer of the leaf type, on the net
+  that feeds the nearest ungated leaf buffer, so that the macros are clocked
+  at the flops' depth.
+* Leaf balancing. The register and macro clock pins are grouped by the cell
+  that drives them, and a gated register by its clock gate. A group whose mean
+  SS arrival lies more than 15 ps below a target gets a chain of delay buffers
+  (``BUFx4f``, about 22 ps each) in front of it, or in front of its clock
+  gate, so that the gate's enable keeps its time. The target lies 50 ps below
+  the latest group, because raising every group to the latest would lengthen
+  the whole tree.
+
+The targets are 80 ps of core skew, macro clock pins included, and at most
+about 300 ps of insertion at SS. ``clk_reg`` has a small tree of its own. The
+constraints are read again after the tree, so that the port budgets count
+from the mean register arrival.
 
 The block is one flat level, so its flat timing is the sign-off timing.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The frozen
+design has ``WALK_DEPTH`` 8. Its synthesis has 57,108 cells with 11,038 flops,
+and its scan netlist (every flop counted as its SDFH scan twin) has
+8,232.5 um2 of cell area beside 7,724.6 um2 of macros. The 5:1 outline at a
+starting utilization of 50% then gives:
+
+===========  ==================  ==================
+area         width (um)          height (um)
+===========  ==================  ==================
+die          411.912             82.620
+core         407.592             78.300
+===========  ==================  ==================
+
+These figures come from ``build/smiltene_tlb/reports/floorplan.txt`` and
+``synth_stat.txt`` of the full-pass run route-01 in ``runs/``; the outline is
+now a setting (``FLOOR_DIE``) and no longer follows synthesis. No RTL change
+was made for the first full pass: the reports of the clock-tree, routing and
+sign-off runs named no fault that the RTL had to mend (see the run records).
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it.
+
+One functional miss is open at freeze and is such a reason: a register write
+that completes in the core just before a core reset is acknowledged while
+``rst_n`` is still low and then cleared by the reset, against the interface
+specification (pending row ``reg_write_across_core_reset``). It was left for
+a later change because a change to the bridge re-runs the whole flow, which
+did not fit beside the first full pass.
 
 Budgets
 -------

@@ -3,7 +3,7 @@
 # Included ahead of the main targets, so the default goal is handed back at the end
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-gds-layers four-state
+.PHONY: check-gds-layers four-state macro-paths
 
 # No shape on M8, M9, V7 or V8 in the streamed layout
 GDS ?= $(RESULTS)/final.gds
@@ -29,5 +29,11 @@ four-state: $(FOUR_STATE_NETLIST)
 	  || { grep -v sorry: $(FOUR_STATE_DIR)/compile.log | tail -20; exit 1; }
 	vvp -n $(FOUR_STATE_DIR)/run.vvp | tee $(FOUR_STATE_DIR)/run.log
 	grep -q '^pass ' $(FOUR_STATE_DIR)/run.log
+
+# The S1 and S5 paths into the macros on the final extraction (a report, not a check)
+PATHS_ODB ?= $(RESULTS)/final.odb
+PATHS_SPEF ?= $(RESULTS)/final.spef
+macro-paths: $(PATHS_ODB) $(PATHS_SPEF)
+	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) $(OPENROAD) scripts/macro_paths.tcl
 
 .DEFAULT_GOAL := $(checks_default_goal)

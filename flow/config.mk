@@ -4,7 +4,7 @@ export DESIGN_NAME := smiltene_tlb
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export RESULTS := build/smiltene_tlb
 export KIT := build/kit
-export THREADS := 4
+export THREADS := 8
 export MODE := func
 
 # Kit
@@ -53,12 +53,14 @@ export ADDER_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Floorplan
 #
 # The core holds the scan netlist at the starting utilization, as a 5:1
-# strip. FLOOR_DIE fixes the outline (x0 y0 x1 y1 in um) once the RTL is
-# frozen; while it is empty the outline follows the latest synthesis.
+# strip. FLOOR_DIE fixes the outline (x0 y0 x1 y1 in um) since the RTL
+# freeze: it is the outline that this rule gave the frozen scan netlist
+# (8,232.5 um2 of cells and 7,724.6 um2 of macros). Left empty, the outline
+# follows the latest synthesis.
 export FLOOR_UTILIZATION := 0.50
 export FLOOR_ASPECT := 5.0
 export FLOOR_MARGIN := 2.16
-export FLOOR_DIE :=
+export FLOOR_DIE := 0 0 411.912 82.62
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
@@ -117,7 +119,35 @@ export CTS_WIRE_LAYER := M5
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_BUFFERS := $(foreach drive,4f 6f 12f,BUFx$(drive)_ASAP7_75t_$(firstword $(SYNTH_VT)))
 export CTS_CLUSTER_SIZE := 24
+export CTS_GATE_BUFFER := BUFx4f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_GATE_BRANCH_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_STRONG_GATE := ICGx4_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_BUFFER_DISTANCE := 60
 export CTS_MACRO_SINKS := 12
 export CTS_HOLD_MARGIN_PS := 5
+
+# Leaf groups whose mean SS arrival lies more than the tolerance below the
+# target, the spread below the latest group, get a chain of delay buffers of
+# about one step each, for at most this many rounds.
+export CTS_DELAY_BUFFER := BUFx4f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_DELAY_STEP_PS := 22
+export CTS_BALANCE_SPREAD_PS := 30
+export CTS_BALANCE_TOLERANCE_PS := 10
+export CTS_BALANCE_ROUNDS := 4
+
+# Routing
+#
+# M1 serves pin access only. The reserve on M2 leaves room to reach the
+# pins, which the detailed router needs most on that layer.
+export ROUTE_THREADS := 8
+export ROUTE_BOTTOM_LAYER := M2
+export ROUTE_TOP_LAYER := M7
+export GRT_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_HOLD_MARGIN_PS := 5
+export ROUTE_ITERATIONS := 64
+
+# Finishing
+export FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(firstword $(SYNTH_VT)))
+export RCX_RULES := $(KIT)/rcx_patterns.rules
+export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,4 +1,4 @@
-# Clock tree, macro clock pins and timing repair after the tree
+# Clock tree and macro clock pins
 
 source flow/open.tcl
 open_stage $results/7_placed.odb
@@ -41,6 +41,122 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
     -apply_ndr none
+
+# Gated branches
+#
+# The tree builder gives each clock gate an H-tree of its own, three levels
+# deep for 64 registers within 15 um, which puts the gate's clock pin about
+# 90 ps ahead of its registers and takes that much from every enable path.
+# We replace each gated subtree with one buffer for each run of at most
+# CTS_CLUSTER_SIZE registers, taken in order of x. A gate with one run
+# drives its buffer itself. A gate with more, whose registers can lie 90 um
+# apart, gets a stronger gate cell and a branch buffer at the middle of its
+# registers, since a one-level fan-out from the gate took 250 ps there. The
+# tree builder's dummy loads under the gate, whose outputs are open, go with
+# the subtree.
+proc find_master {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set master [$lib findMaster $name]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    utl::error FLW 49 "no master $name"
+}
+
+proc place_at {inst iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {master name input iterms} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    if {[llength $iterms]} {
+        place_at $buffer $iterms
+    }
+    return $buffer
+}
+
+set leaf_master [find_master $::env(CTS_GATE_BUFFER)]
+set branch_master [find_master $::env(CTS_GATE_BRANCH_BUFFER)]
+set strong_gate [find_master $::env(CTS_STRONG_GATE)]
+set gates 0
+set gate_groups 0
+set removed 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sinks {}
+    set buffers {}
+    set frontier [list $gated_net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_buffer $inst]} {
+                    lappend buffers $inst
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set frontier $next
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+
+    set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $sinks {
+        list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]] { lindex $entry 1 }]
+    set count [expr {int(ceil([llength $ordered] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size [expr {int(ceil([llength $ordered] / double($count)))}]
+    set feed $gated_net
+    if {$count > 1} {
+        $gate swapMaster $strong_gate
+        set branch [clock_buffer $branch_master clkgate_${gates}_branch $gated_net {}]
+        place_at $branch $ordered
+        set feed [[$branch findITerm Y] getNet]
+    }
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+        set members [lrange $ordered $first [expr {$first + $size - 1}]]
+        clock_buffer $leaf_master clkgate_${gates}_[expr {$first / $size}] $feed $members
+        incr gate_groups
+    }
+    incr gates
+}
+utl::info FLW 50 "rebuilt $gates gated branches with $gate_groups leaf buffers, $removed buffers removed"
+detailed_placement
 
 # Macro pins on the leaf level
 #
@@ -104,7 +220,7 @@ foreach iterm $macro_pins {
     insert_buffer -load_pins [get_pins $pin_name] \
         -buffer_cell [[$leaf_buffer getMaster] getName] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkmacro_$index
+        -buffer_name clkmacro_$index -net_name clkmacro_net_$index
     incr index
 }
 foreach iterm $macro_pins {
@@ -115,110 +231,14 @@ foreach iterm $macro_pins {
     }
 }
 
+set macro_names {}
+foreach iterm $macro_pins {
+    lappend macro_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
-# Timing with the built tree
-#
-# The port budgets count from the mean register arrival, so the constraints
-# are read again now that the clocks are propagated.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
-    -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(SETUP_REPAIR_MOVES)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-global_connect
-require_supplies cts
-estimate_parasitics -placement
-require_constrained cts
-
-# Figures: insertion and skew of clk at each corner over register and macro
-# clock pins, slack, tree and repair cells
-set macro_names {}
-foreach iterm $macro_pins {
-    lappend macro_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-set arrivals [dict create]
-set registers [::clock_arrival::latencies]
-if {![dict exists $registers clk]} {
-    utl::error FLW 43 "no register arrivals for clk"
-}
-dict for {pin corners} [dict get $registers clk] {
-    dict set arrivals [sta::get_full_name $pin] $corners
-}
-foreach name $macro_names {
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $times clk]} {
-        utl::error FLW 44 "$name has no clk arrival"
-    }
-    dict set arrivals $name [dict get $times clk]
-}
-
-set figures [dict create]
-foreach corner {slow fast} {
-    set low ""
-    set high ""
-    set macro_low ""
-    set macro_high ""
-    dict for {name corners} $arrivals {
-        set time [expr {[dict get $corners $corner] * 1e12}]
-        if {$low eq "" || $time < $low} { set low $time }
-        if {$high eq "" || $time > $high} { set high $time }
-        if {$name in $macro_names} {
-            if {$macro_low eq "" || $time < $macro_low} { set macro_low $time }
-            if {$macro_high eq "" || $time > $macro_high} { set macro_high $time }
-        }
-    }
-    dict set figures clk_insertion_min_${corner}_ps [format %.1f $low]
-    dict set figures clk_insertion_max_${corner}_ps [format %.1f $high]
-    dict set figures clk_skew_${corner}_ps [format %.1f [expr {$high - $low}]]
-    dict set figures macro_clk_min_${corner}_ps [format %.1f $macro_low]
-    dict set figures macro_clk_max_${corner}_ps [format %.1f $macro_high]
-}
-dict set figures clk_sinks [dict size $arrivals]
-dict set figures setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]
-dict set figures setup_tns_slow_ps [format %.1f [sta::total_negative_slack -max -corner slow]]
-dict set figures setup_wns_fast_ps [format %.1f [sta::worst_slack -max -corner fast]]
-dict set figures hold_wns_slow_ps [format %.1f [sta::worst_slack -min -corner slow]]
-dict set figures hold_wns_fast_ps [format %.1f [sta::worst_slack -min -corner fast]]
-dict set figures hold_tns_fast_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
-
-set origins [dict create]
-set cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    incr cells
-    set origin other
-    regexp {^(clkbuf|clkload|clkmacro|hold|rebuffer|split|wire|clone|gate)[0-9_]} [$inst getName] -> origin
-    dict incr origins $origin
-}
-dict set figures cells $cells
-
-set report [open $results/reports/cts.txt w]
-dict for {key value} $figures {
-    puts $report [format "%-26s %s" $key $value]
-}
-puts $report "\ncells by origin"
-dict for {key value} $origins {
-    puts $report [format "  %-20s %d" $key $value]
-}
-close $report
-puts [exec cat $results/reports/cts.txt]
-report_checks -corner slow -path_delay max -group_path_count 5 > $results/reports/cts_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 5 > $results/reports/cts_hold.txt
-
-save_stage $results/8_cts.odb
-
-foreach corner {slow fast} {
-    report_clock_skew -setup -scenes $corner -digits 1 > $results/reports/cts_skew_$corner.txt
-}
+save_stage $results/8_tree.odb
