@@ -139,11 +139,16 @@ export CTS_BALANCE_ROUNDS := 4
 # Routing
 #
 # M1 serves pin access only. The reserve on M2 leaves room to reach the
-# pins, which the detailed router needs most on that layer.
+# pins, which the detailed router needs most on that layer. The horizontal
+# layers M4 and M6 keep less in reserve: with 0.25 on each and 0.40 on M2,
+# global route left 895 overflows after three rounds, all on M2, M4 and M6 in
+# the 18 um band between the macro row and the south edge at x 100 to
+# 140 um, where every east-west wire must run on those three layers; with
+# these values it ended with none (route-01).
 export ROUTE_THREADS := 8
 export ROUTE_BOTTOM_LAYER := M2
 export ROUTE_TOP_LAYER := M7
-export GRT_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export GRT_ADJUSTMENTS := M2 0.30 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25
 export ROUTE_HOLD_MARGIN_PS := 5
 export ROUTE_ITERATIONS := 64
 

@@ -64,3 +64,25 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 58,336
      - 8,398.7
      - ``place_03_clean.rst``
+   * - cts-02
+     - trial
+     - clock tree
+     - -20.6 (trial c)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - ``cts_02_trials.rst``
+   * - cts-03
+     - 88d02b8
+     - clock tree, balanced and repaired
+     - +2.6
+     - 0
+     - -22.9
+     - not routed
+     - not routed
+     - 71,358
+     - not read
+     - ``cts_03_balanced.rst``
