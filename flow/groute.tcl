@@ -52,8 +52,11 @@ global_route -congestion_iterations 100 -verbose \
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_design
+#
+# Each move costs 2 to 6 s here, against a fraction of a second at
+# placement, so the moves have a cap of their own.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
-    -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(SETUP_REPAIR_MOVES)
+    -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
 detailed_placement
