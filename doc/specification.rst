@@ -624,38 +624,50 @@ the M7 tracks and 84% of the M6 tracks to signals.
 Clocking
 --------
 
-``clk`` enters on the west edge at mid-height. The tree builder's root buffer
-sits at the pin, and an unloaded trunk of repeaters carries the clock to the
-root of an H-tree at the middle of the registers, from which balanced east and
-west arms run out to leaf clusters of at most 24 registers within 40 um. Clock
-wires are estimated on M5, the layer that the trunk and arms route on.
+``clk`` enters on the west edge at mid-height. The plan is an unloaded trunk
+to the centre of the strip and balanced east and west arms from there, with
+leaf clusters of at most 24 registers within 40 um, the macro clock pins on
+the same leaf level as the flops, at most about 300 ps of insertion at SS and
+at most 80 ps of core skew, macro clock pins included. Clock wires are
+estimated on M5.
 
-Three steps of our own follow the tree builder, in ``flow/cts.tcl`` and
-``flow/cts_repair.tcl``:
+The tree builder treats the 97 clock gates (the 96 of the RTL and one that
+placement repair cloned) as macro sinks, so it builds two trees from the
+pin: one for the gates and one for the registers. Each has an unloaded trunk
+of repeaters from the pin to the root of an H-tree near the middle of the
+strip (x of about 138 um for the registers and 160 um for the gates), with
+balanced east and west arms from there. Three steps of our own follow, in
+``flow/cts.tcl`` and ``flow/cts_repair.tcl``:
 
-* Gated branches. The builder gives each of the 97 clock gates (the 96 of the
-  RTL and one that placement repair cloned) an H-tree of its own, three levels
-  deep even for 64 registers within 15 um, which puts the gate's clock pin
-  about 90 ps ahead of its registers and takes that time from the enable path.
-  Each gated subtree is replaced by one buffer for each run of at most 24
-  registers in order of x. A gate with more than one run is upsized to
-  ``ICGx4`` and drives a branch buffer at the middle of its registers.
-* Macro clock pins. The twelve SRAM clock pins are taken off ``clk`` before the
-  build and each is then hung, through a buffer of the leaf type, on the net
-  that feeds the nearest ungated leaf buffer, so that the macros are clocked
-  at the flops' depth.
+* Gated branches. The builder gives each clock gate an H-tree of its own,
+  three levels deep even for 64 registers within 15 um, which puts the gate's
+  clock pin about 90 ps ahead of its registers and takes that time from the
+  enable path. Each gated subtree is replaced by one buffer for each run of
+  at most 24 registers in order of x. A gate with more than one run is
+  upsized to ``ICGx4`` and drives a branch buffer at the middle of its
+  registers.
+* Macro clock pins. The twelve SRAM clock pins are taken off ``clk`` before
+  the build and each is then hung, through a buffer of the leaf type, on the
+  net that feeds the nearest ungated leaf buffer, so that the macros are
+  clocked at the flops' depth.
 * Leaf balancing. The register and macro clock pins are grouped by the cell
-  that drives them, and a gated register by its clock gate. A group whose mean
-  SS arrival lies more than 15 ps below a target gets a chain of delay buffers
-  (``BUFx4f``, about 22 ps each) in front of it, or in front of its clock
-  gate, so that the gate's enable keeps its time. The target lies 50 ps below
-  the latest group, because raising every group to the latest would lengthen
-  the whole tree.
+  that drives them, and a gated register by its clock gate. The target lies
+  30 ps below the latest group's mean SS arrival, because raising every group
+  to the latest would lengthen the whole tree. Where every group below a
+  tree cell is early by more than a step, a chain of delay buffers
+  (``BUFx4f``, about 22 ps each) goes once in front of that cell; then each
+  group still more than 10 ps below the target gets a chain of its own, in
+  front of its clock gate for a gated group, so that the gate's enable keeps
+  its time.
 
-The targets are 80 ps of core skew, macro clock pins included, and at most
-about 300 ps of insertion at SS. ``clk_reg`` has a small tree of its own. The
-constraints are read again after the tree, so that the port budgets count
-from the mean register arrival.
+The constraints are read again after the tree, before repair, so that the
+port budgets count from the mean register arrival. In run cts-03 this gave
+56.8 ps of core skew at SS and 42.6 ps at FF on placement estimates, and
+489 to 546 ps of insertion at SS, which misses the 300 ps of the plan. The
+two trees share no clock cell, so a path between a gated and a free register
+gets no reconvergence credit for the trunk; that pessimism is most of the
+hold repair. The run records in ``runs/`` give the figures after routing.
+``clk_reg`` has a small tree of its own.
 
 The block is one flat level, so its flat timing is the sign-off timing.
 
