@@ -72,17 +72,19 @@ Findings of the first review
      - A clock spine fed from the west edge gives about 168 ps of
        west-to-east skew.
      - An unloaded trunk to the centre, then balanced east and west arms.
-     - the clock-tree trial cts-01 in ``runs/``, which built the stock tree
-       and measured 126.5 ps at SS, so the finding still stands; the planned
-       trunk and a skew script are not written yet
+     - ``make check-skew`` (``scripts/clock_skew.tcl``) on the tree of
+       cts-03 and on the routed and extracted database of route-01, recorded
+       in ``runs/review_runs.rst``; cts-01 measured 126.5 ps at SS with the
+       stock tree
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
        flops and a larger table are added.
      - ``WALK_DEPTH`` is set first, and the outline is fixed at RTL freeze
        from the scan netlist's area.
-     - the floorplan check script in CI (starting utilization); the first
-       placed run's record
+     - the floorplan check script in CI (starting utilization), and the
+       utilization at each stage of the full pass in
+       ``runs/review_runs.rst``
    * - DR-9
      - medium
      - A registered ``ready`` repeats a beat or halves the response rate.
@@ -103,7 +105,9 @@ Findings of the first review
      - S1 and S5 get about 430 ps of logic. The grant comes from registered
        state, and the fill victim is chosen a cycle ahead.
      - placed timing at SS, with the S1 and S5 paths in the run record
-       place-02 (+31.6 ps and +269.7 ps with ideal clocks)
+       place-02 (+31.6 ps and +269.7 ps with ideal clocks), and on the final
+       extraction of route-01 by ``make macro-paths``, recorded in
+       ``runs/review_runs.rst``
    * - DR-12
      - low
      - Two fills to one full set in consecutive cycles read the same

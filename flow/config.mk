@@ -154,6 +154,9 @@ export ROUTE_SETUP_REPAIR_MOVES := 1000
 export ROUTE_ITERATIONS := 64
 
 # Finishing
-export FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(firstword $(SYNTH_VT)))
+#
+# Fill comes in each threshold's own implant, since the filler placer looks for
+# one of each kind that the rows hold (DPL-0050 otherwise).
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 export RCX_RULES := $(KIT)/rcx_patterns.rules
 export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
