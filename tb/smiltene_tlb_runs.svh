@@ -456,6 +456,118 @@
     check(walks_of(request) == 4, name, $sformatf("region %h: 4 lookups took %0d walks", region, walks_of(request)));
   endtask
 
+  // id of the outstanding walk for a lookup's page, -1 if there is none
+  function automatic int walk_id_of(lookup_t request);
+    for (int id = 0; id < IDS; id++)
+      if (walk_pending[id] && walk_request_of[id].va == request.va && walk_request_of[id].vmid == request.vmid &&
+          walk_request_of[id].sec == request.sec)
+        return id;
+    return -1;
+  endfunction
+
+  // Fill candidates are taken round-robin from the entry after the one loaded last. The first
+  // answer comes in while a purge by VMID of an unused space holds the pipeline, so its entry
+  // waits as the candidate while the other answers come in. That first page answers with a
+  // translation fault and the rest with walk aborts, so the syndrome records the fill that
+  // follows it, which must be the next done entry after it.
+  task automatic check_fill_order(int first_position, int trial);
+    lookup_t page [6];
+    int id [6];
+    int next_position;
+    int errors_start;
+    bit ids_fine;
+    logic [31:0] syndrome;
+    logic [31:0] recorded_va;
+    errors_start = errors;
+    for (int i = 0; i < 6; i++)
+      page[i] = make_lookup(i == first_position ? 8'h07 : 8'h08, 20'h0_6100 + 20'(trial * 16 + i), 8'(i * 37 + 11),
+                            i % 3);
+    reg_write_word(REG_SYNDROME, 32'h8000_0000);
+
+    // one walk at a time, so that the ids follow the order of the lookups
+    walk_hold = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      lookup_on(i % 2, page[i]);
+      wait_walks(page[i], 1);
+    end
+    ids_fine = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      id[i] = walk_id_of(page[i]);
+      if (id[i] < 0) ids_fine = 1'b0;
+      else walk_due[id[i]] = cycle + 100000;
+    end
+    walk_hold = 1'b0;
+
+    purge(PURGE_TLB_VMID, '0, 16'h0, 16'h0606, SEC_REALM);
+    while (pending_purges.size() == 0) @(negedge clk);
+    idle(12);
+    if (ids_fine) begin
+      walk_due[id[first_position]] = cycle;
+      while (walk_pending[id[first_position]]) @(negedge clk);
+      idle(6);
+      for (int i = 0; i < 6; i++) walk_due[id[i]] = cycle;
+    end
+    wait_quiet("fill order");
+
+    next_position = -1;
+    for (int step = 1; step <= walk_depth && next_position < 0 && ids_fine; step++)
+      for (int i = 0; i < 6; i++)
+        if (i != first_position && id[i] == (id[first_position] + step) % walk_depth) next_position = i;
+    reg_read_word(REG_SYNDROME, syndrome);
+    reg_read_word(REG_SYND_VA, recorded_va);
+    if (next_position >= 0 &&
+        (syndrome !== {2'b11, 18'h0, FAULT_WALK_ABORT, 7'h0, 1'(next_position % 2)} ||
+         recorded_va !== page[next_position].va[31:0]))
+      fail($sformatf("fill order: after entry %0d the syndrome holds %h with VA %h, expected the abort of entry %0d, VA %h",
+                     id[first_position], syndrome, recorded_va, id[next_position], page[next_position].va[31:0]));
+    check(ids_fine && next_position >= 0 && errors == errors_start, "fill-order",
+          $sformatf("entry %0d waited through a purge as the fill candidate, then entry %0d filled next of ids %0d %0d %0d %0d %0d %0d",
+                    id[first_position], next_position >= 0 ? id[next_position] : -1, id[0], id[1], id[2], id[3], id[4],
+                    id[5]));
+  endtask
+
+  // A TLB fill whose own GPC lookup misses turns its entry into the descriptor fetch, and the
+  // entry keeps the translation that the walk answered. A purge by VA of another 4 KB page of
+  // the same 1 GB region, ASID and space must leave that entry alone, so the descriptor is
+  // fetched once. Walks held in another space take the other ids first, so the lookup gets
+  // entry 0.
+  task automatic check_answered_entry_purge();
+    lookup_t request;
+    logic [31:0] index;
+    int fetches_before;
+    int fetches_after;
+    int entry;
+    int start;
+    purge_and_wait(PURGE_GPC_ALL);
+    walk_hold = 1'b1;
+    fetch_hold = 1'b1;
+    for (int i = 0; i < walk_depth - 1; i++) lookup_on(i % 2, make_lookup(8'h10, 20'h0_6300 + 20'(i), 8'(i * 13 + 9), 2));
+    start = cycle;
+    while (outstanding_now < walk_depth - 1 && cycle - start < 400) @(negedge clk);
+
+    request = make_lookup(8'h01, 20'h0_6400, 8'h5a, 0);
+    index = descriptor_index_of(request);
+    fetches_before = fetches_of(index);
+    lookup_on(1, request);
+    wait_walks(request, 1);
+    entry = walk_id_of(request);
+    for (int id = 0; id < IDS; id++) if (walk_pending[id] && id != entry) walk_due[id] = cycle + 100000;
+    walk_hold = 1'b0;
+    start = cycle;
+    while (fetches_of(index) == fetches_before && cycle - start < 400) @(negedge clk);
+    idle(5);
+
+    purge_and_wait(PURGE_TLB_VA, request.va ^ 36'h1, request.asid, request.vmid, request.sec);
+    fetch_hold = 1'b0;
+    idle(150);
+    fetches_after = fetches_of(index);
+    for (int id = 0; id < IDS; id++) if (walk_pending[id]) walk_due[id] = cycle;
+    wait_quiet("purge of an answered entry");
+    check(entry == 0 && fetches_after - fetches_before == 1 && walks_of(request) == 1, "purge-answered-entry",
+          $sformatf("entry %0d turned into a fetch and was left by a purge of the next 4 KB page: %0d walks, %0d fetches",
+                    entry, walks_of(request), fetches_after - fetches_before));
+  endtask
+
   // reordered answers, merging, table share, same-set fills, large pages, faults
   task automatic run_misses();
     lookup_t first;
@@ -537,6 +649,11 @@
     check_fault_rewalk(8'h07, "translation-fault-not-cached");
     check_fault_rewalk(8'h08, "walk-abort-not-cached");
     check_fault_rewalk(8'h09, "size3-not-cached");
+
+    // fill order and purges of answered entries
+    check_fill_order(5, 0);
+    check_fill_order(0, 1);
+    check_answered_entry_purge();
   endtask
 
   // DR-4, two lookups in one descriptor miss the GPC back to back
