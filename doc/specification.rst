@@ -690,12 +690,15 @@ core         407.592             78.300
 These figures come from ``build/smiltene_tlb/reports/floorplan.txt`` and
 ``synth_stat.txt`` of the full-pass run route-01 in ``runs/``; the outline is
 now a setting (``FLOOR_DIE``) and no longer follows synthesis. No RTL change
-was made for the first full pass: the reports of the clock-tree, routing and
-sign-off runs named no fault that the RTL had to mend (see the run records).
-A later RTL change needs a reason from a report, a review or a failing test,
-and is recorded with it.
+was made during the first full pass, whose misses are mostly in the clock
+tree. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it. Two such reasons stand at freeze.
 
-One functional miss is open at freeze and is such a reason: a register write
+The S1 broadcast to the TLB macros misses setup by 4.4 ps on the final
+extraction of route-01, with 868.7 ps of logic where the plan allows about
+430 ps (``runs/review_runs.rst``, DR-11).
+
+A functional miss is the other: a register write
 that completes in the core just before a core reset is acknowledged while
 ``rst_n`` is still low and then cleared by the reset, against the interface
 specification (pending row ``reg_write_across_core_reset``). It was left for

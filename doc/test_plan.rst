@@ -85,8 +85,10 @@ run               covers                                                    name
                   other ASID, global page), table share, same-set fills,    ``merge-*``, ``DR-1``,
                   a second lookup swept across the cycle of the walk        ``DR-12``, ``fill-race``,
                   answer, 2 MB and 1 GB pages answered with the base, the   ``large-pages``,
-                  requested page and another page inside, faults, aborts    ``*-not-cached``
-                  and size 3 walked again
+                  requested page and another page inside, faults, aborts    ``*-not-cached``,
+                  and size 3 walked again, the fill order after a           ``fill-order``,
+                  candidate held through a purge, a purge that meets an     ``purge-answered-entry``
+                  answered entry fetching its descriptor
 ``gpc``           descriptor misses, merged fetches and a second lookup     ``DR-4``, ``DR-2``,
                   swept across the cycle of the descriptor answer, table    ``fetch-table-full``,
                   full with a cold GPC, GPC misses while walks hold every   ``gpt-abort-not-cached``,
@@ -122,8 +124,10 @@ run               covers                                                    name
                   GPC set, read again as hits, then a purge by VMID and a   ``tlb-purge-every-set``,
                   GPC purge, after which every entry is walked or fetched   ``gpc-capacity``,
                   again, then the replacement order in every set of both    ``gpc-purge-every-set``,
-                  caches                                                    ``replacement-tlb``,
-                                                                            ``replacement-gpc``
+                  caches, step by step in two more plans                    ``replacement-tlb``,
+                                                                            ``replacement-gpc``,
+                                                                            ``plru-half-hits``,
+                                                                            ``gpc-hit-and-purge``
 ``random``        everything at once in four random phases, seeds 23 and    scoreboard only
                   215
 ================  ========================================================  ============================
@@ -164,6 +168,16 @@ and then at 1, a granule purge of a descriptor that is not resident must leave
 the bit, so that a new descriptor replaces the way not hit last. Finally the
 way ((set / 2) mod 2) is hit and then purged. A new descriptor must fill it
 although the LRU bit points at the other way, which must still hit.
+
+These two checks compare only each page's walks and fetches at the end of
+the plan, so a wrong victim can even out over the later random lookups. Two
+more checks judge each step as it happens. In ``plru-half-hits`` every TLB
+set gets ways 0 to 3 in order and then the pages 0, 4, 3 and 5: the hit on
+way 0 must leave the other half's bit, so page 4 goes to way 2, and the hit
+on way 3 must leave the first half's bit, so page 5 goes to way 1. In
+``gpc-hit-and-purge`` every GPC set takes two descriptors, hits way 0, takes
+a third (way 1 must go), hits way 0 again, and then a granule purge of way
+0's descriptor must make the next lookup fetch it.
 
 For example, after the fills of ways 0 to 3 and the order 0, 1, 2, 3 the state
 points at way 0, so the fifth page replaces the first page, and only that page

@@ -16,6 +16,28 @@ require_supplies final
 
 set block [ord::get_db_block]
 
+# Port buffer names
+#
+# The scan and test port buffers were named after their bus ports
+# (input_scan_in[7]), and a SPEF reader takes a trailing index on such a name
+# for a bus bit, so their parasitics did not load (STA-1648). They and their
+# nets lose the brackets.
+set renamed 0
+set nets {}
+foreach net [$block getNets] {
+    if {![llength [$net getBTerms]]} {
+        lappend nets $net
+    }
+}
+foreach object [concat [$block getInsts] $nets] {
+    set name [$object getName]
+    if {![regexp {^(input_|output_)?[a-z_]+\[[0-9]+\](_buffered)?$} $name]} continue
+    if {![regexp {^(input_|output_)} $name] && ![string match *_buffered $name]} continue
+    $object rename [string map {[ _ ] {}} $name]
+    incr renamed
+}
+utl::info FLW 62 "renamed $renamed port buffers and their nets"
+
 # Extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

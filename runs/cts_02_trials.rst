@@ -1,5 +1,5 @@
 cts-02: clock-tree trials after cts-01
-=====================================
+======================================
 
 Three trials of the clock-tree stages on the placed database of the same RTL
 and placement flow as place-03 (58,336 cells, +7.1 ps at SS with ideal

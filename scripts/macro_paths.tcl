@@ -34,14 +34,18 @@ foreach {stage pattern} $groups {
         close $report
         utl::error FLW 81 "no macro input pins match $pattern"
     }
-    set setup [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
-    set hold [find_timing_paths -to $pins -path_delay min -corner fast -group_path_count 1]
-    if {![llength $setup] || ![llength $hold]} {
-        close $report
-        utl::error FLW 82 "no timed path into $pattern"
+
+    # A path end is gone once the next search runs, so each slack is read at once.
+    set slacks {}
+    foreach {delay corner} {max slow min fast} {
+        set ends [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1]
+        if {![llength $ends]} {
+            close $report
+            utl::error FLW 82 "no timed $delay path into $pattern"
+        }
+        lappend slacks [get_property [lindex $ends 0] slack]
     }
-    set setup_slack [expr {[get_property [lindex $setup 0] slack] * 1e12}]
-    set hold_slack [expr {[get_property [lindex $hold 0] slack] * 1e12}]
+    lassign $slacks setup_slack hold_slack
     puts $report [format "%s  %-34s setup at SS %+7.1f ps   hold at FF %+7.1f ps   %d pins" \
         $stage $pattern $setup_slack $hold_slack [llength $pins]]
     puts [format "%s setup %+.1f ps hold %+.1f ps" $stage $setup_slack $hold_slack]

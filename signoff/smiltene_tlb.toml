@@ -39,6 +39,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement, which rewires scan_out from its tie cells"
 
+# Ports that the interface sizes for every WALK_DEPTH
+[[allow]]
+what = "constant_output"
+names = ["ptw_req_id[3]", "ptw_req_id[4]", "gpt_req_id[3]", "gpt_req_id[4]"]
+reason = "request ids are 5 bits wide for WALK_DEPTH up to 24, and name an outstanding-table entry below WALK_DEPTH; at the frozen WALK_DEPTH of 8 their two top bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and the interface specification says that bits 1 and 0 are ignored"
+
 # Register bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -1954,6 +1954,88 @@
                     $sformatf(", %0d walks", walks_total - walks_start));
   endtask
 
+  // Misses against the model after one step of the plan, which has one lookup in every set.
+  // A set is reported once, at its first step off, since its counts stay apart after that.
+  task automatic replace_step_verdict(int cache, int pages, int step, string name, ref bit set_off [256]);
+    int seen;
+    wait_quiet(name);
+    for (int set = 0; set < 256; set++)
+      for (int page = 0; page < pages && !set_off[set]; page++) begin
+        seen = replace_misses(cache, set, page) - replace_base[cache][set][page];
+        if (seen != replace_expected[cache][set][page]) begin
+          set_off[set] = 1'b1;
+          $display("%s: set %0d page %0d (%s) missed %0d times by step %0d, %0d expected", name, set, page,
+                   lookup_text(replace_page[cache][set][page]), seen, step, replace_expected[cache][set][page]);
+        end
+      end
+  endtask
+
+  function automatic int replace_sets_off(ref bit set_off [256]);
+    int count;
+    count = 0;
+    for (int set = 0; set < 256; set++) count += set_off[set];
+    return count;
+  endfunction
+
+  // Every set is filled in way order, which leaves the PLRU state at 0, and then sees a hit
+  // in each half followed by a new page. A hit on way 0 must leave p[2], so the next page
+  // goes to way 2, and a hit on way 3 must leave p[1], so the one after goes to way 1. The
+  // misses are compared after each step, since a wrong victim can even out over a longer plan.
+  task automatic check_plru_halves();
+    int plan [12] = '{0, 1, 2, 3, 0, 4, 3, 5, 0, 3, 4, 5};
+    bit set_off [256];
+    for (int set = 0; set < 256; set++) begin
+      set_off[set] = 1'b0;
+      for (int page = 0; page < 6; page++)
+        replace_page[0][set][page] = make_lookup(8'h10, 20'hb_0000 + 20'(page << 12) + 20'(set), 8'(set),
+                                                 (set + page) % 7);
+    end
+
+    purge_and_wait(PURGE_TLB_ALL);
+    replace_reset(0, 6);
+    for (int step = 0; step < 12; step++) begin
+      for (int set = 0; set < 256; set++) replace_access(0, set, plan[step]);
+      replace_step_verdict(0, 6, step, "plru-half-hits", set_off);
+    end
+    check(replace_sets_off(set_off) == 0, "plru-half-hits",
+          $sformatf("256 sets: hits on ways 0 and 3 sent the next pages to ways 2 and 1, %0d sets off",
+                    replace_sets_off(set_off)));
+  endtask
+
+  // Runs after the GPC replacement check, whose four descriptors a set are still in
+  // replace_page and whose translations all hit. Each set takes two descriptors, a hit on way 0
+  // and a new descriptor, which must replace way 1. A granule purge of the descriptor in way 0
+  // must then make its next lookup fetch again.
+  task automatic check_gpc_hit_and_purge();
+    int plan [8] = '{0, 1, 0, 2, 0, -1, 0, 2};
+    bit set_off [256];
+    int walks_start;
+    int target;
+    for (int set = 0; set < 256; set++) set_off[set] = 1'b0;
+    purge_and_wait(PURGE_GPC_ALL);
+    replace_reset(1, 4);
+    walks_start = walks_total;
+
+    for (int step = 0; step < 8; step++) begin
+      if (plan[step] < 0) begin
+        target = acks_taken;
+        for (int set = 0; set < 256; set++) begin
+          purge(PURGE_GRANULE, {descriptor_index_of(replace_page[1][set][0]), 4'h0});
+          for (int way = 0; way < 2; way++) if (replace_resident[1][set][way] == 0) replace_resident[1][set][way] = -1;
+          target++;
+        end
+        wait_acks(target, 20000);
+        if (acks_taken < target) fail("gpc-hit-and-purge: granule purges not acknowledged");
+      end else begin
+        for (int set = 0; set < 256; set++) replace_access(1, set, plan[step]);
+      end
+      replace_step_verdict(1, 4, step, "gpc-hit-and-purge", set_off);
+    end
+    check(replace_sets_off(set_off) == 0 && walks_total == walks_start, "gpc-hit-and-purge",
+          $sformatf("256 sets: a hit on way 0 kept its descriptor and a granule purge removed it, %0d sets off, %0d walks",
+                    replace_sets_off(set_off), walks_total - walks_start));
+  endtask
+
   // Every TLB set filled with four pages and every GPC set with two descriptors, read back
   // as hits, purged, and read again with fresh walks and fetches.
   task automatic run_capacity();
@@ -1965,7 +2047,7 @@
     int walks_start;
     int fetches_start;
     bit used [8];
-    start_run(80000);
+    start_run(100000);
     set_responders(2, 8, 2, 8);
     purge_and_wait(PURGE_TLB_ALL);
 
@@ -2029,6 +2111,8 @@
 
     check_replacement_tlb();
     check_replacement_gpc();
+    check_gpc_hit_and_purge();
+    check_plru_halves();
   endtask
 
   // everything at once
