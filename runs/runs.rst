@@ -86,3 +86,14 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 71,358
      - not read
      - ``cts_03_balanced.rst``
+   * - route-01
+     - 09b850f
+     - routed, filled, GDS
+     - -50.4 (-25.3 at sign-off)
+     - -2.94
+     - -19.2
+     - 0 (global route)
+     - 0 (detailed route)
+     - 77,361
+     - 9,976.9
+     - ``route_01.rst``
