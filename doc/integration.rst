@@ -138,6 +138,21 @@ The layout's layers are checked by ``make check-gds-layers``.
 Status
 ------
 
-The target has been run on the placed database, before the clock tree, with
-parasitics estimated from placement, to develop the scripts and the checks.
-It has not yet been run on the final database.
+``make handoff`` ran on the final database and SPEF of route-01 with no
+failure. Its report:
+
+::
+
+    abstract build/smiltene_tlb/handoff/smiltene_tlb.lef: 411.912 by 82.62 um
+    abstract pins: 709 signal, 2 supply
+    obstructed routing layers: M1 M2 M3 M4 M5 M6 M7
+    untimed port scan_en: constant 0
+    untimed port gpt_req_id[4]: constant 0
+    untimed port reg_addr[1]: no load
+    clock-to-output at the smallest load: SS 156.1 to 1017.6 ps, FF 85.4 to 677.0 ps, FF below 90% of SS on 284 of 288 outputs
+    0 failures
+
+The block is not signed off (see the README), so these views describe a
+block that still misses setup by 25.3 ps and hold by 19.5 ps inside, and
+whose clock arrives 497 to 607 ps after the pin at SS. The clock-to-output
+figures include that insertion.
