@@ -14,14 +14,16 @@ flat level.
 
 The design is not signed off. The whole flow runs from RTL to a routed,
 filled database and GDS on M1 to M7, and the full `signoff run` has run in
-both modes at both corners (run signoff-01); every item that it or our own
-checks find open is listed in `signoff/pending`.
+both modes at SS, TT and FF (run signoff-01, whose figures are in
+`runs/signoff.csv`); every item that it or our own checks find open is
+listed in `signoff/pending`. No ECO round has run on the routed database
+yet.
 
 ## RTL freeze
 
 The RTL is frozen as it stands since commit cdece66, the last that changed
-it. `WALK_DEPTH` is 8. The scan netlist (every flop counted as its SDFH scan twin) has 8,232.5 um2 of cells
-beside 7,724.6 um2 of macros, and the 5:1 outline at a starting utilization
+it. `WALK_DEPTH` is 8. The scan netlist (every flop counted as its SDFH scan
+twin) has 8,232.5 um2 of cells beside 7,724.6 um2 of macros, and the 5:1 outline at a starting utilization
 of 50% gives a die of 411.912 x 82.620 um and a core of 407.592 x 78.300 um,
 now fixed as `FLOOR_DIE`. The specification's section RTL freeze gives the
 rule for later changes and the two reasons for a change that stand at
