@@ -97,3 +97,9 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 77,361
      - 9,976.9
      - ``route_01.rst``
+
+Sign-off runs are recorded apart: signoff-01, the whole run on route-01, and
+signoff-02, the rerun of the checks that the final-stage fixes touched, are
+in ``signoff_01.rst``, and the project's own checks on route-01 in
+``own_checks_final.rst``. The runs for the design review's findings DR-7,
+DR-8 and DR-11 are in ``review_runs.rst``.
