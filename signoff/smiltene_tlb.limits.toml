@@ -107,3 +107,9 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"
 min = 7720.0
+
+# Outline fixed at RTL freeze: 5:1 at 50% starting utilization,
+# die 411.912 x 82.620 um
+[[goal]]
+figure = "die_area_um2"
+max = 34033.0

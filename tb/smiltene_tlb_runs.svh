@@ -1487,9 +1487,8 @@
           "reg_ack and reg_rdata held until reg_req fell, write not repeated");
 
     // A core reset at swept points of a write. A write acknowledged before the reset is
-    // cleared by it, and one acknowledged after the reset has ended must be in place. An
-    // acknowledge that rises during the reset was already crossing to clk_reg, so either
-    // value is taken then.
+    // cleared by it and not repeated. One not yet acknowledged waits with reg_ack low and is
+    // carried out after the reset, so it must be in place.
     errors_start = errors;
     for (int trial = 0; trial < 16; trial++) begin
       logic [31:0] written;
@@ -1516,15 +1515,12 @@
       ack_cycle = reg_ack_rise_cycle;
       idle(20);
       reg_read_word(REG_GPT_BASE_HI, data);
-      if (acknowledged ? data !== 32'h0 : ack_cycle > release_cycle ? data !== written : data !== 32'h0 && data !== written)
+      if (acknowledged ? data !== 32'h0 : ack_cycle <= release_cycle || data !== written)
         fail($sformatf("core reset from cycle %0d to %0d into a write of %h to GPT_BASE_HI requested at %0d and acknowledged at %0d left %h",
                        reset_cycle, release_cycle, written, request_cycle, ack_cycle, data));
-      else if (!acknowledged && ack_cycle <= release_cycle && data === 32'h0)
-        $display("note: a write acknowledged at cycle %0d, inside the core reset from %0d to %0d, was lost", ack_cycle,
-                 reset_cycle, release_cycle);
     end
     check(errors == errors_start, "core-reset-cut-write",
-          "16 writes cut by a core reset: cleared when acknowledged before it, in place when acknowledged after it");
+          "16 writes cut by a core reset: cleared when acknowledged before it, else acknowledged after it and in place");
 
     // In test mode rst_n reaches the flops directly
     errors_start = errors;
