@@ -3,6 +3,8 @@
 // each way. Address, write data and read data are held by the handshake and cross as qualified
 // data, so their flops have no reset. Each reset also clears the handshake in the other domain,
 // but an acknowledge already given stays up with its read data until the master drops reg_req.
+// An acknowledge that has not reached reg_ack when a core reset starts is dropped, and the
+// request is sent to the core again after the reset.
 module register_bridge (
   input  logic        clk,
   input  logic        rst_n,
@@ -71,6 +73,8 @@ module register_bridge (
   logic to_core;
   logic acked;
   logic ack_seen;
+  logic ack_current;
+  logic ack_given;
   logic link_idle;
 
   sync_cell ack_sync (
@@ -79,6 +83,16 @@ module register_bridge (
     .d     (acked),
     .q     (ack_seen)
   );
+
+  // An acknowledge is ignored while core_reset_in_reg_n is low, because ack_sync is cleared one
+  // edge late and after a short core reset core_reset_synced_n is already high again by then.
+  assign ack_current = ack_seen && core_reset_in_reg_n;
+
+  // core_reset_synced_n falls with rst_n, so an acknowledge still crossing then never reaches
+  // reg_ack. Only reg_ack samples this asynchronous term, to avoid two flops resolving it
+  // differently. to_core drops on ack_current alone and rises again once ack_seen has cleared,
+  // so the core repeats the access after its reset.
+  assign ack_given = ack_current && to_core && core_reset_synced_n;
 
   assign link_idle = !to_core && !ack_seen && !reg_ack;
 
@@ -89,12 +103,12 @@ module register_bridge (
       reg_ack <= 1'b0;
     end else begin
       request <= reg_req;
-      if (ack_seen) begin
+      if (ack_current) begin
         to_core <= 1'b0;
-      end else if (request && !reg_ack) begin
+      end else if (request && !reg_ack && !ack_seen) begin
         to_core <= 1'b1;
       end
-      if (ack_seen && to_core) begin
+      if (ack_given) begin
         reg_ack <= 1'b1;
       end else if (!request && !ack_seen) begin
         reg_ack <= 1'b0;
@@ -114,7 +128,7 @@ module register_bridge (
   logic [31:0] core_read_data;
 
   always_ff @(posedge clk_reg) begin
-    if (ack_seen && to_core) begin
+    if (ack_current && to_core) begin
       reg_rdata <= core_read_data;
     end
   end
