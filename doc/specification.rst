@@ -522,11 +522,33 @@ assertion is synchronous there too.
 A core reset alone clears both caches, the outstanding table, the purge queue,
 the response queues, the registers and the core side of the handshake, and
 holds every core-side ``ready`` and ``valid`` low. On the ``clk_reg`` side it
-clears only the acknowledge synchronizer. A ``reg_ack`` that is already high
-stays high with its read data until the master drops ``reg_req``, and since
-the request to the core was dropped when that acknowledge rose, the access is
-not repeated. A request not yet acknowledged keeps its request to the core
-raised and is carried out after the core leaves reset.
+clears the acknowledge synchronizer and keeps ``reg_ack`` from rising. A
+``reg_ack`` that is already high stays high with its read data until the
+master drops ``reg_req``, and since the request to the core was dropped when
+that acknowledge rose, the access is not repeated. A request not yet
+acknowledged is carried out after the core leaves reset, even if the core had
+already carried it out just before the reset, because the reset has undone it.
+
+The ``clk_reg`` side takes the core's acknowledge only while two copies of the
+core reset are high. The output of the reset synchronizer
+(``core_reset_synced_n``) falls as soon as ``rst_n`` falls, so an acknowledge
+that is still crossing at that moment never raises ``reg_ack``. The copy two
+flops later (``core_reset_in_reg_n``) stays low until the acknowledge
+synchronizer has been cleared, so an acknowledge left over from before a short
+reset is not taken either. The request to the core drops on that acknowledge
+whether ``reg_ack`` rises or not, and is raised again once the acknowledge
+synchronizer is clear. The core carries out the access when it leaves reset,
+and ``reg_ack`` rises six to seven ``clk_reg`` cycles after ``rst_n`` rises.
+
+Only ``reg_ack`` samples the asynchronous fall of ``core_reset_synced_n``. If
+the request flop sampled it as well, a reset falling close to a ``clk_reg``
+edge could be resolved one way by ``reg_ack`` and the other way by the request,
+and the core would repeat a write that had already been acknowledged. The cost
+is that after a core reset shorter than about two ``clk_reg`` cycles the core
+can carry out the request twice, with the same address and data. This leaves
+the same register contents. A second write of 1 to ``SYNDROME[31]`` finds
+nothing to clear, because the reset has cleared the syndrome and ``gpc_en`` is
+0 until ``CTRL`` is written again.
 
 A register-domain reset alone clears the ``clk_reg`` side and, through its
 copy, the core side of the handshake. Lookups go on. The address and data
@@ -541,6 +563,13 @@ Clocks, resets and clock gating
 ``clk`` clocks everything except the ``clk_reg`` side of the bridge. Only the
 reset synchronizers have an asynchronous reset. Every other flop resets
 synchronously. ``test_mode`` routes the raw reset pins past the synchronizers.
+
+The fall of ``core_reset_synced_n`` reaches the D input of ``reg_ack`` through
+the clear arc of the synchronizer's second flop. OpenSTA does not time through
+clear arcs by default, so this path has no check. Its delay of a few gates
+(172 ps from ``rst_n`` at SS in the synthesized netlist) only moves the
+instant from which ``reg_ack`` treats the core reset as arrived. The release of
+the same net is an ordinary ``clk_reg`` path.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with their
 test enable on ``scan_en``. Where a gated group has a reset, its enable is
@@ -692,18 +721,28 @@ These figures come from ``build/smiltene_tlb/reports/floorplan.txt`` and
 now a setting (``FLOOR_DIE``) and no longer follows synthesis. No RTL change
 was made during the first full pass, whose misses are mostly in the clock
 tree. A later RTL change needs a reason from a report, a review or a failing
-test, and is recorded with it. Two such reasons stand at freeze.
+test, and is recorded with it. Two such reasons stood at freeze.
 
 The S1 broadcast to the TLB macros misses setup by 4.4 ps on the final
 extraction of route-01, with 868.7 ps of logic where the plan allows about
 430 ps (``runs/review_runs.rst``, DR-11).
 
-A functional miss is the other: a register write
-that completes in the core just before a core reset is acknowledged while
-``rst_n`` is still low and then cleared by the reset, against the interface
-specification (pending row ``reg_write_across_core_reset``). It was left for
-a later change because a change to the bridge re-runs the whole flow, which
-did not fit beside the first full pass.
+A functional miss was the other: a register write that completed in the core
+just before a core reset was acknowledged while ``rst_n`` was still low and
+then cleared by the reset, against the interface specification. It was left
+for a later change because a change to the bridge re-runs the whole flow,
+which did not fit beside the first full pass.
+
+That change has since been made. The bench run ``reset_core`` sweeps a core
+reset across a register write at 16 points (check ``core-reset-cut-write``),
+and the write was lost at 6 of them. The bridge now raises ``reg_ack`` only
+while both ``clk_reg`` copies of the core reset are high, and otherwise sends
+the request to the core again after the reset, as described in the section on
+the register bridge. Every bench run passes. Flat synthesis of the changed
+RTL has 56,793 cells with the same 11,038 flops. The change adds two terms to
+the bridge's logic, and the bridge synthesized alone with the same script has
+501 cells against 571 before, which is ABC mapping the enables of the data
+registers differently.
 
 Budgets
 -------
