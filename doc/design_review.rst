@@ -207,7 +207,9 @@ Findings of the second review
        its acknowledge as the next request's.
      - An acknowledge already high is held, with its read data, until
        ``reg_req`` falls. Only requests not yet acknowledged wait.
-     - bench run ``reset_core``, check reg-ack-across-core-reset. A write
-       that completes in the core just before a core reset is still
-       acknowledged during the reset and then cleared by it, which is an
-       open item
+     - bench run ``reset_core``, checks reg-ack-across-core-reset and
+       core-reset-cut-write. A write carried out just before a core reset
+       was acknowledged during the reset and lost at 6 of 16 swept points,
+       until the bridge held ``reg_ack`` back from the reset's first
+       instant and sent the request again after it (RTL freeze changes in
+       the specification)

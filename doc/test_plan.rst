@@ -258,8 +258,9 @@ acknowledge may carry either answer. The syndrome is taken to record answers
 in the order the block made them, which the ports do not show. When aborts
 transfer on both ports at one edge, either may therefore be the recorded one,
 as long as code and ``SYND_VA`` belong to it, except when the instruction
-port's lookup was accepted first. A register write whose ``reg_ack`` rises
-while the core reset is low may be lost, because that acknowledge was already
-crossing to ``clk_reg``. One that is acknowledged after the reset must be in
-place. The bench accepts ``reg_ack`` rising during the first 16 cycles of a
-core reset for the same reason.
+port's lookup was accepted first. A register write across a core reset must
+be cleared by the reset when ``reg_ack`` was high as the reset began, and
+otherwise acknowledged after the reset and in place (check
+core-reset-cut-write, 16 points). The monitor of ``reg_ack`` still accepts it
+rising in the first 16 cycles of a core reset, which is looser than the
+bridge now is.
