@@ -20,7 +20,7 @@ export RTL_FILES := $(call design,files)
 export RTL_INC := $(call design,inc)
 export RTL_DEFINES := $(call design,defines)
 
-.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed tree cts groute droute final gds picture \
+.PHONY: all test kit synth floorplan scan_swap pdn place stitch placed tree cts groute droute eco final gds picture \
         final-picture ci-flow check-stack check-floorplan sources early signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
@@ -56,18 +56,22 @@ $(eval $(call settings,floorplan,$(VIEWS) PLATFORM_DIR FLOOR_UTILIZATION FLOOR_A
   PIN_SPAN_NORTH PIN_SPAN_SOUTH))
 $(eval $(call settings,scan_swap,$(VIEWS) TIE_LOW))
 $(eval $(call settings,pdn,$(VIEWS) MACRO_HALO))
-$(eval $(call settings,place,$(VIEWS) PORT_BUFFER PLACE_DENSITY MAX_FANOUT PIN_LAYER_H PIN_LAYER_V PINS_NORTH PINS_SOUTH \
+$(eval $(call settings,place,$(VIEWS) PORT_BUFFER PLACE_DENSITY PLACE_RC_TARGET PLACE_TIMING_OVERFLOW MAX_FANOUT PIN_LAYER_H PIN_LAYER_V PINS_NORTH PINS_SOUTH \
   PINS_WEST PIN_SPAN_NORTH PIN_SPAN_SOUTH))
 $(eval $(call settings,stitch,$(VIEWS) PORT_BUFFER SCAN_CHAINS SCAN_REGISTER_CHAIN SCAN_CORE_CLOCK SCAN_REGISTER_CLOCK))
-$(eval $(call settings,legalize,$(VIEWS) MAX_FANOUT SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
+$(eval $(call settings,legalize,$(VIEWS) MAX_FANOUT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
 $(eval $(call settings,groute,$(VIEWS) ROUTE_THREADS GRT_ADJUSTMENTS SETUP_MARGIN_PS SETUP_REPAIR_PCT \
-  ROUTE_SETUP_REPAIR_MOVES ROUTE_HOLD_MARGIN_PS MAX_FANOUT))
+  ROUTE_SETUP_REPAIR_MOVES ROUTE_HOLD_MARGIN_PS HOLD_CELLS MAX_FANOUT))
 $(eval $(call settings,droute,$(VIEWS) ROUTE_THREADS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_ITERATIONS))
+$(eval $(call settings,eco_parasitics,$(VIEWS) RCX_RULES))
+$(eval $(call settings,eco,$(VIEWS) ROUTE_THREADS MAX_FANOUT SETUP_MARGIN_PS SETUP_REPAIR_PCT ROUTE_SETUP_REPAIR_MOVES \
+  ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS HOLD_CELLS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_ITERATIONS))
 $(eval $(call settings,final,$(VIEWS) FILL_CELLS RCX_RULES))
 $(eval $(call settings,gds,CELL_GDS DESIGN_NAME))
-$(eval $(call settings,tree,$(VIEWS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_GATE_BUFFER CTS_GATE_BRANCH_BUFFER CTS_STRONG_GATE CTS_CLUSTER_DIAMETER \
-  CTS_BUFFER_DISTANCE CTS_MACRO_SINKS))
-$(eval $(call settings,cts,$(VIEWS) CTS_WIRE_LAYER CTS_MACRO_SINKS CTS_HOLD_MARGIN_PS CTS_DELAY_BUFFER \
+$(eval $(call settings,tree,$(VIEWS) MACRO_HALO CTS_WIRE_LAYER CTS_LEAF_COUNT CTS_LEAF_SPAN CTS_LEAF_BUFFER CTS_GATE_CELL \
+  CTS_MACRO_BUFFER CTS_BRANCH_COUNT CTS_BRANCH_SPAN CTS_BRANCH_BUFFER CTS_SUB_COUNT CTS_TREE_BUFFER CTS_ROOT_BUFFER \
+  CTS_TRUNK_DISTANCE CTS_MACRO_SINKS))
+$(eval $(call settings,cts,$(VIEWS) CTS_WIRE_LAYER CTS_MACRO_SINKS CTS_HOLD_MARGIN_PS HOLD_CELLS CTS_DELAY_BUFFER \
   CTS_BALANCE_TOLERANCE_PS CTS_BALANCE_ROUNDS CTS_DELAY_STEP_PS CTS_BALANCE_SPREAD_PS SETUP_MARGIN_PS SETUP_REPAIR_PCT SETUP_REPAIR_MOVES))
 
 STAGE_INPUTS := flow/open.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(TECH_LEF) $(LAYER_RC)
@@ -152,17 +156,28 @@ $(RESULTS)/10_route.odb: $(call hashed,flow/droute.tcl $(STAGE_INPUTS) $(RESULTS
 	$(call run,$(OPENROAD) flow/droute.tcl,10_route)
 	@tail -3 $(LOGS)/10_route.log
 
+# ECO round on the routed database, on its own extraction
+eco: $(RESULTS)/11_eco.odb
+$(RESULTS)/10_route.spef: $(call hashed,flow/eco_parasitics.tcl $(STAGE_INPUTS) $(RESULTS)/10_route.odb) \
+    $(HASHES)/settings/eco_parasitics.txt
+	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,10_route_parasitics)
+
+$(RESULTS)/11_eco.odb: $(call hashed,flow/eco.tcl $(STAGE_INPUTS) $(RESULTS)/10_route.odb $(RESULTS)/10_route.spef) \
+    $(HASHES)/settings/eco.txt
+	$(call run,$(OPENROAD) flow/eco.tcl,11_eco)
+	@cat $(RESULTS)/reports/eco.txt
+
 # Fill, extraction, hand-off netlist and GDS
 final: $(RESULTS)/final.odb
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(call hashed,flow/final.tcl \
-    $(STAGE_INPUTS) $(RESULTS)/10_route.odb) $(HASHES)/settings/final.txt
-	$(call run,$(OPENROAD) flow/final.tcl,11_final)
+    $(STAGE_INPUTS) $(RESULTS)/11_eco.odb) $(HASHES)/settings/final.txt
+	$(call run,$(OPENROAD) flow/final.tcl,12_final)
 
 gds: $(RESULTS)/final.gds
 $(RESULTS)/final.gds: $(call hashed,scripts/stream_gds.py $(RESULTS)/final.def $(KIT)/asap7.lyt) \
     $(HASHES)/settings/gds.txt
 	$(call run,klayout -zz -r scripts/stream_gds.py -rd source_def=$(RESULTS)/final.def -rd lyt=$(KIT)/asap7.lyt \
-	  -rd cells="$(CELL_GDS)" -rd top=$(DESIGN_NAME) -rd out=$@,12_gds)
+	  -rd cells="$(CELL_GDS)" -rd top=$(DESIGN_NAME) -rd out=$@,13_gds)
 
 picture: $(RESULTS)/7_placed.png
 $(RESULTS)/7_placed.png: $(call hashed,scripts/layout_picture.py $(RESULTS)/7_placed.def $(KIT)/asap7.lyt)
@@ -190,14 +205,25 @@ ci-flow: placed check-floorplan early
 sources: $(RESULTS)/4_pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl
 
-# The whole sign-off run on the final database and GDS, then the project's
-# own checks of the targets that signoff does not judge
+# The whole sign-off run on the final database and GDS, and the project's
+# own checks of the targets that signoff does not judge. Every check runs,
+# and the target fails if any of them failed.
 signoff: $(RESULTS)/final.odb $(RESULTS)/final.gds
-	signoff run signoff/$(DESIGN_NAME).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "BLOCK PASS: signoff and own checks"; \
+	else echo "BLOCK FAIL: signoff or an own check failed, see above"; fi; \
+	exit $$status
 
+OWN_CHECKS := check-floorplan check-slvt check-skew check-gds-layers scan-shift four-state
 own-checks: $(RESULTS)/final.odb $(RESULTS)/final.gds
-	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/final.odb
-	$(MAKE) check-slvt check-skew check-gds-layers scan-shift four-state
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check CHECK_ODB=$(RESULTS)/final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 early: $(RESULTS)/7_placed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/7_placed.odb

@@ -653,50 +653,55 @@ the M7 tracks and 84% of the M6 tracks to signals.
 Clocking
 --------
 
-``clk`` enters on the west edge at mid-height. The plan is an unloaded trunk
-to the centre of the strip and balanced east and west arms from there, with
-leaf clusters of at most 24 registers within 40 um, the macro clock pins on
-the same leaf level as the flops, at most about 300 ps of insertion at SS and
-at most 80 ps of core skew, macro clock pins included. Clock wires are
-estimated on M5.
+``clk`` enters on the west edge at mid-height. The tree is built by our own
+script, ``flow/cts.tcl``, and every register and macro clock pin sits at the
+same depth below the pin:
 
-The tree builder treats the 97 clock gates (the 96 of the RTL and one that
-placement repair cloned) as macro sinks, so it builds two trees from the
-pin: one for the gates and one for the registers. Each has an unloaded trunk
-of repeaters from the pin to the root of an H-tree near the middle of the
-strip (x of about 138 um for the registers and 160 um for the gates), with
-balanced east and west arms from there. Three steps of our own follow, in
-``flow/cts.tcl`` and ``flow/cts_repair.tcl``:
+=========  =========================================  ============  ========
+level      place                                      cell          count
+=========  =========================================  ============  ========
+root       at the pin                                 ``BUFx16f``   1
+trunk      along the north edge of the macro row      ``BUFx16f``   1
+centre     middle of the strip                        ``BUFx16f``   1
+arm        middle of the west and east halves         ``BUFx16f``   2
+region     middle of each quarter                     ``BUFx16f``   4
+sub        centroid of at most 6 branches             ``BUFx16f``   about 40
+branch     centroid of at most 10 leaves, 50 um       ``BUFx12f``   about 190
+leaf       centroid of at most 16 pins, 24 um         see below     about 1,400
+=========  =========================================  ============  ========
 
-* Gated branches. The builder gives each clock gate an H-tree of its own,
-  three levels deep even for 64 registers within 15 um, which puts the gate's
-  clock pin about 90 ps ahead of its registers and takes that time from the
-  enable path. Each gated subtree is replaced by one buffer for each run of
-  at most 24 registers in order of x. A gate with more than one run is
-  upsized to ``ICGx4`` and drives a branch buffer at the middle of its
-  registers.
-* Macro clock pins. The twelve SRAM clock pins are taken off ``clk`` before
-  the build and each is then hung, through a buffer of the leaf type, on the
-  net that feeds the nearest ungated leaf buffer, so that the macros are
-  clocked at the flops' depth.
-* Leaf balancing. The register and macro clock pins are grouped by the cell
-  that drives them, and a gated register by its clock gate. The target lies
-  30 ps below the latest group's mean SS arrival, because raising every group
-  to the latest would lengthen the whole tree. Where every group below a
-  tree cell is early by more than a step, a chain of delay buffers
-  (``BUFx4f``, about 22 ps each) goes once in front of that cell; then each
-  group still more than 10 ps below the target gets a chain of its own, in
-  front of its clock gate for a gated group, so that the gate's enable keeps
-  its time.
+The trunk is unloaded: the root, the trunk repeater and the centre drive
+nothing but the next stage, so latency does not grow with the distance from
+the pin, and the east and west arms are mirror images. Tree cells that would
+fall on a macro are moved to the edge of its halo. Clock wires are estimated
+on M5.
 
-The constraints are read again after the tree, before repair, so that the
-port budgets count from the mean register arrival. In run cts-03 this gave
-56.8 ps of core skew at SS and 42.6 ps at FF on placement estimates, and
-489 to 546 ps of insertion at SS, which misses the 300 ps of the plan. The
-two trees share no clock cell, so a path between a gated and a free register
-gets no reconvergence credit for the trunk; that pessimism is most of the
-hold repair. The run records in ``runs/`` give the figures after routing.
-``clk_reg`` has a small tree of its own.
+A leaf driver is a ``BUFx4f`` for free registers and an ``ICGx4`` for gated
+ones. The two cells have the same delay and slew at every load a leaf sees
+(34 to 36 ps and 41 to 42 ps at TT for 20 fF), so gated and free registers
+are clocked at the same level and paths between them share every tree cell
+above the leaf, which gives them the full reconvergence credit. A leaf holds
+at most 16 registers within 24 um (width plus height), about 8 fF of clock
+pins and 10 fF of wire, which keeps the slew at every clock pin near 40 ps
+at TT against the limit of 60 ps. The registers of one clock gate are
+clustered by location, and the gate is cloned for each further cluster,
+with the same enable and test enable, so no gated leaf runs far. Leaves
+never mix registers north and south of the macro row. Each SRAM clock pin
+(25 fF) gets a ``BUFx6f`` of its own at the leaf level, which matches the
+leaf delay at that load, so the macros are clocked with the registers that
+launch into them and capture from them.
+
+After the tree, ``flow/cts_repair.tcl`` balances the leaves. The register
+and macro clock pins are grouped by their leaf driver. The target lies 30 ps
+below the latest group's mean SS arrival, so that a few late groups do not
+lengthen the whole tree. Where every group below a tree cell is early by more
+than a step, a chain of delay buffers (``BUFx4f``, about 22 ps each) goes
+once in front of that cell, and each group still more than 10 ps below the
+target then gets a chain of its own, in front of its clock gate for a gated
+group, so that the gate's enable keeps its time. The constraints are read
+again after the tree, before repair, so that the port budgets count from the
+mean register arrival. ``clk_reg`` has leaves of the same kind under one
+root buffer at their centroid.
 
 The block is one flat level, so its flat timing is the sign-off timing.
 

@@ -3,7 +3,7 @@
 # Included ahead of the main targets, so the default goal is handed back at the end
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-gds-layers four-state macro-paths
+.PHONY: check-gds-layers four-state macro-paths hold-classes
 
 # No shape on M8, M9, V7 or V8 in the streamed layout
 GDS ?= $(RESULTS)/final.gds
@@ -35,5 +35,10 @@ PATHS_ODB ?= $(RESULTS)/final.odb
 PATHS_SPEF ?= $(RESULTS)/final.spef
 macro-paths: $(PATHS_ODB) $(PATHS_SPEF)
 	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) $(OPENROAD) scripts/macro_paths.tcl
+
+# Hold buffers by the pins that they serve, on a database (a report, not a check)
+HOLD_ODB ?= $(RESULTS)/final.odb
+hold-classes: $(HOLD_ODB)
+	HOLD_ODB=$(HOLD_ODB) HOLD_PREFIX=hold $(OPENROAD) scripts/hold_classes.tcl
 
 .DEFAULT_GOAL := $(checks_default_goal)

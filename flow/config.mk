@@ -100,9 +100,16 @@ export CLOCK_LAYERS := M4-M7
 
 # Placement
 export PORT_BUFFER := BUFx2_ASAP7_75t_$(firstword $(SYNTH_VT))
-export PLACE_DENSITY := 0.62
+# At 0.62 the placer packed the logic into blobs north-west, in the channels
+# and at the east end, and left the south-west and south-east empty, with
+# the cells at about 41% of the area beside the macros. At 0.50 they spread
+# over the bands, with room left for the tree and repair.
+export PLACE_DENSITY := 0.50
+export PLACE_RC_TARGET := 1.04
+export PLACE_TIMING_OVERFLOW := 30
 export MAX_FANOUT := 24
 export SETUP_MARGIN_PS := 0
+export HOLD_CELLS := */HB*xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS := 10
 
 # Setup repair covers this share of the failing endpoints, in at most this
@@ -112,18 +119,26 @@ export SETUP_REPAIR_MOVES := 1000
 
 # Clock tree
 #
-# The tree is built in LVT from the strong buffers, with its wires estimated
-# on M5. The twelve SRAM clock pins are taken off clk for the build and put
-# back on the leaf level.
+# The tree is our own, built in LVT with its wires estimated on M5. A leaf
+# of at most 16 registers within 24 um (width plus height) loads its driver
+# with about 8 fF of clock pins and 10 fF of wire, where BUFx4f and ICGx4
+# give 34 to 36 ps and a slew of 41 to 42 ps at TT, under the 60 ps limit
+# with room for the wire's own RC. A branch buffer drives at most 10 leaf
+# drivers (1.0 fF on a buffer, 2.3 fF on a gate) within 50 um. The macro
+# clock pin (25 fF) takes a BUFx6f, which matches the leaf delay at that load.
 export CTS_WIRE_LAYER := M5
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
-export CTS_BUFFERS := $(foreach drive,4f 6f 12f,BUFx$(drive)_ASAP7_75t_$(firstword $(SYNTH_VT)))
-export CTS_CLUSTER_SIZE := 24
-export CTS_GATE_BUFFER := BUFx4f_ASAP7_75t_$(firstword $(SYNTH_VT))
-export CTS_GATE_BRANCH_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
-export CTS_STRONG_GATE := ICGx4_ASAP7_75t_$(firstword $(SYNTH_VT))
-export CTS_CLUSTER_DIAMETER := 40
-export CTS_BUFFER_DISTANCE := 60
+export CTS_LEAF_COUNT := 16
+export CTS_LEAF_SPAN := 24
+export CTS_LEAF_BUFFER := BUFx4f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_GATE_CELL := ICGx4_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_MACRO_BUFFER := BUFx6f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_BRANCH_COUNT := 10
+export CTS_BRANCH_SPAN := 50
+export CTS_BRANCH_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_SUB_COUNT := 6
+export CTS_TREE_BUFFER := BUFx16f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(firstword $(SYNTH_VT))
+export CTS_TRUNK_DISTANCE := 120
 export CTS_MACRO_SINKS := 12
 export CTS_HOLD_MARGIN_PS := 5
 
@@ -152,6 +167,10 @@ export GRT_ADJUSTMENTS := M2 0.30 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25
 export ROUTE_HOLD_MARGIN_PS := 5
 export ROUTE_SETUP_REPAIR_MOVES := 1000
 export ROUTE_ITERATIONS := 64
+
+# ECO
+export ECO_HOLD_MARGIN_PS := 3
+export ECO_ROUTE_ATTEMPTS := 3
 
 # Finishing
 #

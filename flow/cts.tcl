@@ -5,55 +5,10 @@ open_stage $results/7_placed.odb
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set clock_net [[$block findBTerm clk] getNet]
 
 # The platform's clock wire estimate is far above M5, where the trunk runs.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# Macro clock pins off the tree
-#
-# Left on the clock net, the twelve SRAM clock pins get a macro tree of their
-# own, whose arrival does not track the flops. We take them off here and hang
-# them on the register tree once it is built.
-set macro_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
-            lappend macro_pins $iterm
-            $iterm disconnect
-        }
-    }
-}
-if {[llength $macro_pins] != $::env(CTS_MACRO_SINKS)} {
-    utl::error FLW 40 "found [llength $macro_pins] macro pins on clk, expected $::env(CTS_MACRO_SINKS)"
-}
-
-# Tree
-#
-# The tree is built without non-default rules, because repair_timing after the
-# tree can stop on them with ODB-0445.
-clock_tree_synthesis \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -apply_ndr none
-
-# Gated branches
-#
-# The tree builder gives each clock gate an H-tree of its own, three levels
-# deep for 64 registers within 15 um, which puts the gate's clock pin about
-# 90 ps ahead of its registers and takes that much from every enable path.
-# We replace each gated subtree with one buffer for each run of at most
-# CTS_CLUSTER_SIZE registers, taken in order of x. A gate with one run
-# drives its buffer itself. A gate with more, whose registers can lie 90 um
-# apart, gets a stronger gate cell and a branch buffer at the middle of its
-# registers, since a one-level fan-out from the gate took 250 ps there. The
-# tree builder's dummy loads under the gate, whose outputs are open, go with
-# the subtree.
 proc find_master {name} {
     foreach lib [[ord::get_db] getLibs] {
         set master [$lib findMaster $name]
@@ -64,181 +19,321 @@ proc find_master {name} {
     utl::error FLW 49 "no master $name"
 }
 
-proc place_at {inst iterms} {
+proc microns {value} {
+    return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Macro row
+#
+# Tree cells never land on a macro: a point inside a macro's halo moves to
+# the nearest edge of the halo, and the legalizer takes it from there.
+set halo [microns $::env(MACRO_HALO)]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 1 }]]
+set row_top [tcl::mathfunc::max {*}[lmap box $macro_boxes { lindex $box 3 }]]
+set core [$block getCoreArea]
+
+proc legal_point {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+    }
+    set x [expr {max([$::core xMin], min([$::core xMax], $x))}]
+    set y [expr {max([$::core yMin], min([$::core yMax], $y))}]
+    return [list $x $y]
+}
+
+# Sinks and clustering
+#
+# An item is {x y iterm}. A group is split at the median of its longer side
+# until it has at most max_count items and its width plus height is at most
+# max_span. Items north and south of the macro row never share a leaf, since
+# the driver would sit on a macro between them.
+proc item_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+proc cluster {items max_count max_span} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $max_count && $width + $height <= $max_span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [cluster [lrange $sorted 0 $half-1] $max_count $max_span] \
+        [cluster [lrange $sorted $half end] $max_count $max_span]]
+}
+
+proc zone_of {item} {
+    set y [lindex $item 1]
+    if {$y >= $::row_top} { return north }
+    if {$y <= $::row_bottom} { return south }
+    return middle
+}
+
+proc cluster_by_zone {items max_count max_span} {
+    set zones [dict create]
+    foreach item $items {
+        dict lappend zones [zone_of $item] $item
+    }
+    set groups {}
+    dict for {zone members} $zones {
+        lappend groups {*}[cluster $members $max_count $max_span]
+    }
+    return $groups
+}
+
+proc centroid {items} {
     set x 0
     set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
+    foreach item $items {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
     }
-    $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Tree cells
+#
+# Each new cell drives a net of its own name with _net appended.
+proc place_cell {inst point} {
+    lassign [legal_point {*}$point] x y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 
-proc clock_buffer {master name input iterms} {
+proc tree_cell {master name point} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block [find_master $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
+    [$inst findITerm Y] connect $net
+    place_cell $inst $point
+    return $inst
+}
+
+proc drive {net items} {
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
         $iterm connect $net
     }
-    if {[llength $iterms]} {
-        place_at $buffer $iterms
-    }
-    return $buffer
 }
 
-set leaf_master [find_master $::env(CTS_GATE_BUFFER)]
-set branch_master [find_master $::env(CTS_GATE_BRANCH_BUFFER)]
-set strong_gate [find_master $::env(CTS_STRONG_GATE)]
-set gates 0
-set gate_groups 0
-set removed 0
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set gated_net [[$gate findITerm GCLK] getNet]
-    if {$gated_net eq "NULL"} continue
-    set sinks {}
-    set buffers {}
-    set frontier [list $gated_net]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[is_buffer $inst]} {
-                    lappend buffers $inst
-                    set output [[$inst findITerm Y] getNet]
-                    if {$output ne "NULL"} {
-                        lappend next $output
-                    }
-                } else {
-                    lappend sinks $iterm
-                }
-            }
-        }
-        set frontier $next
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
     }
-    foreach iterm $sinks {
-        $iterm disconnect
-    }
-    foreach inst $buffers {
-        set output [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-            odb::dbNet_destroy $output
-        }
-        incr removed
-    }
-
-    set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $sinks {
-        list [lindex [[$iterm getInst] getLocation] 0] $iterm
-    }]] { lindex $entry 1 }]
-    set count [expr {int(ceil([llength $ordered] / double($::env(CTS_CLUSTER_SIZE))))}]
-    set size [expr {int(ceil([llength $ordered] / double($count)))}]
-    set feed $gated_net
-    if {$count > 1} {
-        $gate swapMaster $strong_gate
-        set branch [clock_buffer $branch_master clkgate_${gates}_branch $gated_net {}]
-        place_at $branch $ordered
-        set feed [[$branch findITerm Y] getNet]
-    }
-    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-        set members [lrange $ordered $first [expr {$first + $size - 1}]]
-        clock_buffer $leaf_master clkgate_${gates}_[expr {$first / $size}] $feed $members
-        incr gate_groups
-    }
-    incr gates
 }
-utl::info FLW 50 "rebuilt $gates gated branches with $gate_groups leaf buffers, $removed buffers removed"
-detailed_placement
 
-# Macro pins on the leaf level
+# One level of buffers over a set of items, a buffer for each group at the
+# group's centroid. Returns the items of the new buffers' inputs.
+proc buffer_level {groups master prefix} {
+    set inputs {}
+    set index 0
+    foreach group $groups {
+        set inst [tree_cell $master ${prefix}_$index [centroid $group]]
+        drive [output_net $inst] $group
+        lappend inputs [item_of [$inst findITerm A]]
+        incr index
+    }
+    return $inputs
+}
+
+# Leaf level
 #
-# Each macro gets a buffer of the leaf's own kind, fed from the net that
-# feeds the nearest leaf buffer of the ungated register tree. The macro pin
-# then sits at the flops' depth without loading a leaf net with 25 fF.
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc ungated_leaves {root} {
-    set leaves {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            set buffers {}
-            set flops 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[is_buffer $inst]} { lappend buffers $inst }
-                if {[is_flop $inst]} { incr flops }
-            }
-            if {$flops && $net ne $root} {
-                lappend leaves $net
-            }
-            foreach inst $buffers {
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return $leaves
-}
-
-set leaves [ungated_leaves $clock_net]
-if {![llength $leaves]} {
-    utl::error FLW 41 "the clk tree has no leaf nets"
-}
-set index 0
-foreach iterm $macro_pins {
-    lassign [pin_center $iterm] x y
-    set best ""
-    foreach net $leaves {
-        set driver [[driver_of $net] getInst]
-        lassign [$driver getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $driver]
+# Every register and macro clock pin hangs on a leaf driver of the same
+# level: a buffer for free registers and macros, a clock gate for gated
+# registers. A gate whose registers fall into more than one leaf cluster is
+# cloned for each further cluster, with the same enable and test enable, so
+# that no gated leaf runs far. The x4 gate and buffer have the same delay
+# and slew at every load that a leaf sees.
+proc clock_sinks {net} {
+    set flops {}
+    set gates {}
+    set macros {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend macros $iterm
+        } elseif {[string match ICG* [$master getName]]} {
+            lappend gates $inst
+        } elseif {[is_flop $inst]} {
+            lappend flops $iterm
+        } else {
+            utl::error FLW 52 "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName] is not a register, gate or macro"
         }
     }
-    set leaf_buffer [lindex $best 1]
-    set feed [[input_of $leaf_buffer] getNet]
-    set macro [$iterm getInst]
-    $iterm connect $feed
-    set pin_name [$macro getName]/[[$iterm getMTerm] getName]
-    insert_buffer -load_pins [get_pins $pin_name] \
-        -buffer_cell [[$leaf_buffer getMaster] getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkmacro_$index -net_name clkmacro_net_$index
-    incr index
-}
-foreach iterm $macro_pins {
-    set net [$iterm getNet]
-    set driver [driver_of $net]
-    if {$net eq "NULL" || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-        utl::error FLW 42 "[[$iterm getInst] getName] clock pin is not on a tree buffer"
-    }
+    return [list $flops $gates $macros]
 }
 
-set macro_names {}
-foreach iterm $macro_pins {
-    lappend macro_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc leaf_level {net prefix} {
+    lassign [clock_sinks $net] flops gates macros
+    set leaf_count $::env(CTS_LEAF_COUNT)
+    set leaf_span [microns $::env(CTS_LEAF_SPAN)]
+    set gate_master [find_master $::env(CTS_GATE_CELL)]
+    set drivers {}
+    set clones 0
+    set sinks [concat $flops $macros]
+
+    set index 0
+    foreach group [cluster_by_zone [lmap iterm $flops { item_of $iterm }] $leaf_count $leaf_span] {
+        set inst [tree_cell $::env(CTS_LEAF_BUFFER) ${prefix}_leaf_$index [centroid $group]]
+        drive [output_net $inst] $group
+        lappend drivers [item_of [$inst findITerm A]]
+        incr index
+    }
+
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set registers {}
+        foreach iterm [$gated_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![is_flop [$iterm getInst]]} {
+                utl::error FLW 53 "[$gate getName] drives [[$iterm getInst] getName], which is not a register"
+            }
+            lappend registers [item_of $iterm]
+            lappend sinks $iterm
+        }
+        set groups [cluster_by_zone $registers $leaf_count $leaf_span]
+        $gate swapMaster $gate_master
+        place_cell $gate [centroid [lindex $groups 0]]
+        lappend drivers [item_of [$gate findITerm CLK]]
+        set copy 1
+        foreach group [lrange $groups 1 end] {
+            set clone [odb::dbInst_create [ord::get_db_block] $gate_master [$gate getName]_clone$copy]
+            set clone_net [odb::dbNet_create [ord::get_db_block] [$gated_net getName]_clone$copy]
+            foreach pin {ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $clone_net
+            place_cell $clone [centroid $group]
+            drive $clone_net $group
+            lappend drivers [item_of [$clone findITerm CLK]]
+            incr copy
+            incr clones
+        }
+    }
+
+    set index 0
+    foreach iterm $macros {
+        set box [$iterm getBBox]
+        set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set inst [tree_cell $::env(CTS_MACRO_BUFFER) ${prefix}_macro_$index $pin]
+        drive [output_net $inst] [list [item_of $iterm]]
+        lappend drivers [item_of [$inst findITerm A]]
+        incr index
+    }
+    utl::info FLW 54 "[$net getName]: [llength $drivers] leaf drivers for [llength $flops] free registers,\
+        [llength $gates] gates with $clones clones, [llength $macros] macros"
+    return [list $drivers $sinks [llength $macros]]
 }
+
+# Core clock
+#
+# The pin drives one root buffer, whose unloaded trunk runs to the centre of
+# the strip. There the tree splits into a west and an east arm, and each arm
+# into two regions, at the centres of the four quarters of the core. Within a
+# region the leaf drivers are gathered into branches of bounded size and span
+# and the branches into sub-regions, so every register and macro clock pin
+# lies at the same depth below the pin: root, trunk, centre, arm, region,
+# sub-region, branch, leaf.
+set clock_net [[$block findBTerm clk] getNet]
+lassign [leaf_level $clock_net clk] leaf_drivers clock_sinks macro_count
+if {$macro_count != $::env(CTS_MACRO_SINKS)} {
+    utl::error FLW 40 "found $macro_count macro pins on clk, expected $::env(CTS_MACRO_SINKS)"
+}
+
+set spine_y [expr {$row_top + [microns 1]}]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+proc along {fraction} {
+    return [expr {round([$::core xMin] + $fraction * $::core_width)}]
+}
+
+set region_roots {}
+for {set region 0} {$region < 4} {incr region} {
+    set x0 [along [expr {$region / 4.0}]]
+    set x1 [along [expr {($region + 1) / 4.0}]]
+    set members {}
+    foreach item $leaf_drivers {
+        set x [lindex $item 0]
+        if {$x >= $x0 && ($x < $x1 || $region == 3)} {
+            lappend members $item
+        }
+    }
+    set branches [buffer_level [cluster_by_zone $members $::env(CTS_BRANCH_COUNT) \
+        [microns $::env(CTS_BRANCH_SPAN)]] $::env(CTS_BRANCH_BUFFER) clk_branch_$region]
+    set subs [buffer_level [cluster $branches $::env(CTS_SUB_COUNT) [microns 1000]] \
+        $::env(CTS_TREE_BUFFER) clk_sub_$region]
+    set root [tree_cell $::env(CTS_TREE_BUFFER) clk_region_$region [list [along [expr {($region + 0.5) / 4.0}]] $spine_y]]
+    drive [output_net $root] $subs
+    lappend region_roots [item_of [$root findITerm A]]
+}
+
+set arms {}
+foreach side {west east} first {0 2} fraction {0.25 0.75} {
+    set arm [tree_cell $::env(CTS_TREE_BUFFER) clk_arm_$side [list [along $fraction] $spine_y]]
+    drive [output_net $arm] [lrange $region_roots $first [expr {$first + 1}]]
+    lappend arms [item_of [$arm findITerm A]]
+}
+set centre [tree_cell $::env(CTS_TREE_BUFFER) clk_centre [list [along 0.5] $spine_y]]
+drive [output_net $centre] $arms
+
+# Trunk, with a repeater wherever a stretch would pass the set distance
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set stretch [microns $::env(CTS_TRUNK_DISTANCE)]
+set length [expr {abs([along 0.5] - [lindex $start 0]) + abs($spine_y - [lindex $start 1])}]
+set stages [expr {int(ceil($length / double($stretch)))}]
+set load [list [item_of [$centre findITerm A]]]
+for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {$stage / double($stages)}]
+    set x [expr {round([lindex $start 0] + $fraction * ([along 0.5] - [lindex $start 0]))}]
+    set repeater [tree_cell $::env(CTS_TREE_BUFFER) clk_trunk_$stage [list $x $spine_y]]
+    drive [output_net $repeater] $load
+    set load [list [item_of [$repeater findITerm A]]]
+}
+set root [tree_cell $::env(CTS_ROOT_BUFFER) clk_root [list [expr {[lindex $start 0] + [microns 2]}] [lindex $start 1]]]
+drive [output_net $root] $load
+[$root findITerm A] connect $clock_net
+utl::info FLW 55 "clk trunk of $stages stages over [expr {$length / double($dbu)}] um"
+
+# Register clock
+#
+# clk_reg serves the register bridge at the west end. Its leaf drivers hang
+# on one root buffer at their centroid, or on branches if there are many.
+set reg_net [[$block findBTerm clk_reg] getNet]
+lassign [leaf_level $reg_net clk_reg] reg_drivers reg_sinks reg_macros
+set level 0
+while {[llength $reg_drivers] > $::env(CTS_BRANCH_COUNT)} {
+    set reg_drivers [buffer_level [cluster $reg_drivers $::env(CTS_BRANCH_COUNT) [microns 1000]] \
+        $::env(CTS_BRANCH_BUFFER) clk_reg_branch_$level]
+    incr level
+}
+set reg_root [tree_cell $::env(CTS_ROOT_BUFFER) clk_reg_root [centroid $reg_drivers]]
+drive [output_net $reg_root] $reg_drivers
+[$reg_root findITerm A] connect $reg_net
 
 detailed_placement
+global_connect
+
 estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
 
 save_stage $results/8_tree.odb

@@ -30,14 +30,14 @@ estimate_parasitics -placement
 
 # Leaf balancing
 #
-# The tree builder gives the clock-gate branches deeper subtrees than the
-# free branches, and balances them only coarsely (358 to 495 ps at SS in
-# the first build). We group the register and macro clock pins by the cell
-# that drives them and delay the early groups towards a target that lies a
-# set spread below the latest group, since raising every group to the latest
-# would lengthen the whole tree by 130 ps. A chain of delay buffers goes
-# between an early group and its driver, sized by the group's deficit, so
-# only that group's own pins move.
+# Every clock pin lies at the same depth of the tree, but the wires from a
+# region root to its sub-regions and branches differ in length, and a leaf
+# with few registers is faster than a full one. We group the register and
+# macro clock pins by the cell that drives them and delay the early groups
+# towards a target that lies a set spread below the latest group, so that a
+# few late groups do not lengthen the whole tree. A chain of delay buffers
+# goes between an early group and its driver, sized by the group's deficit,
+# so only that group's own pins move.
 proc leaf_groups {macro_names} {
     set groups [dict create]
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
@@ -216,7 +216,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(SETUP_REPAIR_MOVES)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose
+hold_repair $::env(CTS_HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

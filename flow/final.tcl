@@ -1,7 +1,7 @@
 # Fill, extraction, final reports and the hand-off netlist and database
 
 source flow/open.tcl
-open_stage $results/10_route.odb
+open_stage $results/11_eco.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -15,28 +15,6 @@ global_connect
 require_supplies final
 
 set block [ord::get_db_block]
-
-# Port buffer names
-#
-# The scan and test port buffers were named after their bus ports
-# (input_scan_in[7]), and a SPEF reader takes a trailing index on such a name
-# for a bus bit, so their parasitics did not load (STA-1648). They and their
-# nets lose the brackets.
-set renamed 0
-set nets {}
-foreach net [$block getNets] {
-    if {![llength [$net getBTerms]]} {
-        lappend nets $net
-    }
-}
-foreach object [concat [$block getInsts] $nets] {
-    set name [$object getName]
-    if {![regexp {^(input_|output_)?[a-z_]+\[[0-9]+\](_buffered)?$} $name]} continue
-    if {![regexp {^(input_|output_)} $name] && ![string match *_buffered $name]} continue
-    $object rename [string map {[ _ ] {}} $name]
-    incr renamed
-}
-utl::info FLW 62 "renamed $renamed port buffers and their nets"
 
 # Hand-off database, DEF and netlist
 #

@@ -5,37 +5,7 @@ open_stage $results/8_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(ROUTE_THREADS)
-
-# Nets under case analysis
-#
-# repair_design skips a net that case analysis holds constant, so placement
-# left scan_en as one net from its port buffer to 11,127 scan flops and clock
-# gates, far over every fanout, capacitance and slew limit. Such nets are
-# repaired here with the case analysis lifted, and the constraints are then
-# read again. Neither net carries a timed path in either mode, since both
-# modes hold them constant.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-foreach port {scan_en test_mode} {
-    unset_case_analysis [get_ports $port]
-}
-estimate_parasitics -placement
-repair_design
-detailed_placement
-read_constraints
-set widest ""
-set widest_loads 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    if {$loads > $widest_loads} {
-        set widest [$net getName]
-        set widest_loads $loads
-    }
-}
-utl::info FLW 60 "widest signal net after repair: $widest with $widest_loads loads"
-if {$widest_loads > 4 * $::env(MAX_FANOUT)} {
-    utl::error FLW 61 "signal net $widest still has $widest_loads loads"
-}
 
 # Track reserve
 #
@@ -57,7 +27,7 @@ repair_design
 # placement, so the moves have a cap of their own.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -verbose
+hold_repair $::env(ROUTE_HOLD_MARGIN_PS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt

@@ -7,16 +7,39 @@ open_stage $results/6_stitch.odb
 # trees of limited fanout.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
+# repair_design skips a net that case analysis holds constant, which would
+# leave scan_en as one net from its port buffer to every scan flop and clock
+# gate. The case analysis is lifted while the nets are built and the
+# constraints are then read again. Neither net carries a timed path in the
+# mode that holds it constant.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
+read_constraints
 estimate_parasitics -placement
+set widest ""
+set widest_loads 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $widest_loads} {
+        set widest [$net getName]
+        set widest_loads $loads
+    }
+}
+utl::info FLW 60 "widest signal net after repair: $widest with $widest_loads loads"
+if {$widest_loads > 4 * $::env(MAX_FANOUT)} {
+    utl::error FLW 61 "signal net $widest still has $widest_loads loads"
+}
 
 # Setup is repaired at the slow corner and hold at the fast one, in one pass
 # each, with a hold margin for the clock tree that is still to come.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(SETUP_REPAIR_MOVES)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+hold_repair $::env(HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -75,6 +75,17 @@ proc require_constrained {stage} {
     }
 }
 
+# Hold repair at the fast corner. The kit's hold buffers (HB1xp67 to
+# HB4xp67) fall under the platform's bar on fractional drives, which is
+# there for routing density. One of them does the work of several plain
+# buffers, so they are freed for hold repair alone.
+proc hold_repair {margin} {
+    set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -verbose
+    set_dont_use $hold_cells
+}
+
 proc save_stage {file} {
     write_db $file
     utl::info FLW 4 "wrote $file"

@@ -11,7 +11,8 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 #
 # buffer_ports leaves out the inputs under case analysis (scan_en and
 # test_mode), so those get their buffer by hand. Clock ports get theirs from
-# the clock tree.
+# the clock tree. The names lose the bus brackets, because a SPEF reader
+# takes a trailing index on a net name for a bus bit (STA-1650).
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -27,7 +28,8 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 0} continue
     set first [[[lindex $loads 0] getInst] getMaster]
     if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name input_[$bterm getName]
+    set name input_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name
 }
 global_connect
 
@@ -35,7 +37,14 @@ global_connect
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_io
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The placer's own congestion figure stood at 1.02 to 1.03 through eight
+# rounds of cell inflation, each undone, which took 12 of its 19 minutes,
+# and global route of that placement had no overflow. The target is set
+# just above it. Each timing-driven round runs repair_design on the whole
+# netlist (about 5 minutes), so there is one round, at the given overflow.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -routability_target_rc_metric $::env(PLACE_RC_TARGET) \
+    -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

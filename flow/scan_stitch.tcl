@@ -79,8 +79,11 @@ foreach inst [$block getInsts] {
 #
 # Chains 0 to 6 share the clk flops in balanced slices from west to east, and
 # chain 7 takes the clk_reg flops, so no chain crosses a domain. Each chain
-# loops through its slice, so that it starts and ends near the west edge where
-# the scan pins are.
+# loops through its slice, east along the north half and back along the
+# south half, so it starts and ends at the west side of its slice, and the
+# scan ports on the west edge reach the eastern slices over long wires. The
+# last flop of the loop that may end a chain (no synchronizer's first stage)
+# is moved to the end.
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set column [expr {4 * $dbu}]

@@ -1,0 +1,137 @@
+# ECO on the routed database: slew, capacitance, setup and hold
+
+source flow/open.tcl
+open_stage $results/10_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_thread_count $::env(ROUTE_THREADS)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/10_route.spef
+}
+
+proc figures {stage} {
+    set figures [dict create]
+    dict set figures setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]
+    dict set figures setup_tns_slow_ps [format %.1f [sta::total_negative_slack -max -corner slow]]
+    dict set figures hold_wns_fast_ps [format %.1f [sta::worst_slack -min -corner fast]]
+    dict set figures hold_tns_fast_ps [format %.1f [sta::total_negative_slack -min -corner fast]]
+    dict set figures slew_violations [sta::max_slew_violation_count]
+    dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+    dict for {key value} $figures {
+        utl::info FLW 70 [format "%-7s %-24s %s" $stage $key $value]
+    }
+    return $figures
+}
+set before [figures before]
+
+# Cells as routed
+set block [ord::get_db_block]
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
+    -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
+hold_repair $::env(ECO_HOLD_MARGIN_PS)
+
+# Only new and resized cells move: every other cell is locked while the
+# placer makes room for them.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [lindex [dict get $routed $name] 1] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]} {
+        lassign [dict get $routed $name] location master status
+        if {[$inst getLocation] ne $location && $inst ni $changed} {
+            lappend changed $inst
+        }
+        $inst setPlacementStatus $status
+    }
+}
+
+# Wires of every net whose pins changed or moved are routed again.
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 71 "[llength $changed] cells new, resized or moved; [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
+
+# With nothing changed the routed wires stand as they are.
+if {[llength $changed]} {
+    # The router can stop with DRT-1231 on a pin of a cell that the round did
+    # not touch, whose access a new neighbour took. That cell's nets lose their
+    # wires too, and the route runs again.
+    set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+    for {set attempt 1} {1} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {
+            detailed_route -output_drc $results/reports/eco_drc.rpt \
+                -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+        } message]
+        set log [utl::redirectStringEnd]
+        puts -nonewline $log
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
+            utl::error FLW 72 "detailed route of the ECO failed: $message"
+        }
+        foreach {match pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 73 "no instance for pin $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            utl::info FLW 74 "route attempt $attempt: $pin had no access point, its cell's nets are routed again"
+        }
+    }
+}
+check_antennas -report_file $results/reports/eco_antennas.txt
+
+check_placement -verbose
+global_connect
+require_supplies eco
+require_constrained eco
+
+# Figures before the round, on the routed extraction, and after it, with
+# the new nets on the placement estimate. The final stage extracts again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/10_route.spef
+}
+set after [figures after]
+set report [open $results/reports/eco.txt w]
+dict for {key value} $before {
+    puts $report [format "%-24s %10s %10s" $key $value [dict get $after $key]]
+}
+close $report
+
+save_stage $results/11_eco.odb
