@@ -43,6 +43,9 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # The tester drives the resets directly through the bypass while shifting.
     set_case_analysis 1 [get_ports test_mode]
+    # The scan protocol holds both resets inactive for the whole shift, so no
+    # reset path is timed in this mode. Resets are applied between loads.
+    set_case_analysis 1 [get_ports {rst_n rst_reg_n}]
 }
 
 # Drivers, loads and variation

@@ -380,3 +380,19 @@ Scan
 ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]`` serve the
 eight scan chains. In functional mode ``scan_en`` and ``test_mode`` are 0.
 Before chain stitching, ``scan_out`` is 0.
+
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``, both at up to
+100 MHz. The tester holds ``test_mode`` at 1 throughout a test, so that
+``rst_n`` and ``rst_reg_n`` reach the flops directly, and it holds both resets
+inactive (high) for the whole of every shift. A reset may be applied only
+between loads, with ``scan_en`` low and the clocks stopped, and both resets
+are high again at least one clock period before the next shift starts.
+
+=========  ====================================================
+step       tester
+=========  ====================================================
+reset      ``scan_en`` 0, pulse ``rst_n`` and ``rst_reg_n`` low
+load       ``scan_en`` 1, resets high, shift in on every chain
+capture    ``scan_en`` 0, one or more clock pulses
+unload     ``scan_en`` 1, resets high, shift out (and in)
+=========  ====================================================

@@ -1,10 +1,14 @@
 include = "signoff/smiltene_tlb.limits.toml"
 design = "design.json"
 
+# A side run's build folder can be judged with -D results=FOLDER.
+[vars]
+results = "build/smiltene_tlb"
+
 [files]
-synth = "build/smiltene_tlb/synth.v"
-odb = "build/smiltene_tlb/final.odb"
-gds = "build/smiltene_tlb/final.gds"
+synth = "$results/synth.v"
+odb = "$results/final.odb"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
@@ -95,7 +99,7 @@ reason = "the register reset asserts at once and is released through a two-flop 
 scheme = "other"
 from = ["rst_n", "rst_reg_n"]
 modes = ["shift"]
-reason = "test_mode is high in shift and bypasses the reset synchronizers, so the tester drives every flop reset straight from the pins"
+reason = "the scan protocol holds both resets inactive (high) through the whole shift, which the shift constraints state by case analysis; test_mode bypasses the reset synchronizers so that the tester drives the resets straight from the pins between loads"
 
 # Package feed points (make sources): bumps on a 40 um grid in two rows,
 # VDD and VSS in a checkerboard, each 16 um pad fed on the M7 straps under it
