@@ -102,8 +102,7 @@ module gpc_check
     next.request = s4.request;
     next.translation = s4.translation;
     next.fault = fault;
-    next.gpc_read = s4.valid && (s4.kind == OP_PURGE_GPC ||
-                                 ((lookup || s4.kind == OP_FILL_TLB) && !walk_miss && fault == FAULT_NONE));
+    next.gpc_read = s4.reads_gpc || (s4.reads_gpc_if_enabled && gpc_enable);
     next.granule = granule_field(s4.descriptor, s4.translation.pa[3:0]);
     next.walk_missed = walk_miss;
     next.parked = walk_miss_outcome.park;
@@ -119,8 +118,7 @@ module gpc_check
   // GPC macros
   logic fill_write;
 
-  // same as a fault of 0 for a fill, without the enable in the path
-  assign fill_write = s4.valid && s4.kind == OP_FILL_GPC && s4.fault == FAULT_NONE && s4.permitted;
+  assign fill_write = s4.writes_gpc;
   assign gpc_address = s4.translation.pa[11:4];
   assign gpc_read = next.gpc_read;
   assign gpc_write = fill_write ? (victim ? 2'b10 : 2'b01) : 2'b00;

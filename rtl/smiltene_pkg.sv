@@ -133,6 +133,10 @@ package smiltene_pkg;
     logic         permitted;
     logic [3:0]   fault;
     logic [63:0]  descriptor;
+    // GPC macro access of S5, decided at the S4 edge
+    logic         reads_gpc;
+    logic         reads_gpc_if_enabled;
+    logic         writes_gpc;
   } merged_t;
 
   // op record of stages S5 and S6, where a lookup that missed the TLB rides on with its outcome

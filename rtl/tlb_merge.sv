@@ -93,12 +93,22 @@ module tlb_merge
       next.conflict = conflict;
     end
     next.permitted = permitted(next.translation.perm, s3.request.access);
+
+    // A lookup reads the GPC only while it is enabled, which S5 checks. A TLB fill reads it
+    // and a GPC fill writes it when fault-free and permitted.
+    next.reads_gpc = next.valid && (s3.kind == OP_PURGE_GPC ||
+                                    (s3.kind == OP_FILL_TLB && s3.fault == FAULT_NONE && next.permitted));
+    next.reads_gpc_if_enabled = next.valid && s3.kind == OP_LOOKUP && any_hit && !conflict && next.permitted;
+    next.writes_gpc = next.valid && s3.kind == OP_FILL_GPC && s3.fault == FAULT_NONE && next.permitted;
   end
 
   always_ff @(posedge clk) begin
     s4 <= next;
     if (!rst_n) begin
       s4.valid <= 1'b0;
+      s4.reads_gpc <= 1'b0;
+      s4.reads_gpc_if_enabled <= 1'b0;
+      s4.writes_gpc <= 1'b0;
     end
   end
 
