@@ -32,7 +32,7 @@ module invalidation_engine
 
   // purge ops, taken by the arbiter ahead of everything else
   output logic        purge_op_valid,
-  output logic        purge_op_gpc,
+  output logic        purge_op_tlb,
   output logic [7:0]  purge_op_index
 );
 
@@ -114,6 +114,8 @@ module invalidation_engine
       state <= PURGE_IDLE;
       admission_open <= 1'b0;
       inv_ack_valid <= 1'b0;
+      purge_op_valid <= 1'b0;
+      purge_op_tlb <= 1'b0;
       purge_op_index <= '0;
     end else begin
       case (state)
@@ -129,7 +131,10 @@ module invalidation_engine
           end
         end
         PURGE_MARK: begin
+          // The op flags are flops, high exactly in PURGE_SWEEP, because the grant starts from them.
           purge_op_index <= '0;
+          purge_op_valid <= tlb_sweep || gpc_sweep;
+          purge_op_tlb <= tlb_sweep;
           if (tlb_sweep || gpc_sweep) begin
             state <= PURGE_SWEEP;
           end else begin
@@ -139,6 +144,8 @@ module invalidation_engine
         PURGE_SWEEP: begin
           purge_op_index <= purge_op_index + 8'd1;
           if (gpc_sweep || purge_op_index == 8'hff) begin
+            purge_op_valid <= 1'b0;
+            purge_op_tlb <= 1'b0;
             state <= PURGE_SETTLE;
           end
         end
@@ -179,8 +186,5 @@ module invalidation_engine
     tlb_flash_clear <= mark_next && purge.kind == PURGE_TLB_ALL;
     gpc_flash_clear <= mark_next && purge.kind == PURGE_GPC_ALL;
   end
-
-  assign purge_op_valid = state == PURGE_SWEEP;
-  assign purge_op_gpc = gpc_sweep;
 
 endmodule

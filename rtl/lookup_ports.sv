@@ -1,6 +1,8 @@
 // Input side of one lookup port: a two-entry buffer that registers requests at the boundary and
 // holds them until the arbiter takes them. The ready output is a flop that counts every request
-// between acceptance and response, so a port never holds more than 16.
+// between acceptance and response, so a port never holds more than 16. The head's valid bit and
+// set index are flops of their own, loaded from the next state, so that the grant and the macro
+// address need no read-pointer mux.
 module lookup_ports
   import smiltene_pkg::*;
 (
@@ -18,6 +20,7 @@ module lookup_ports
 
   // buffer head
   output logic        head_valid,
+  output logic [7:0]  head_index,
   output request_t    head_request,
   input  logic        head_grant,
 
@@ -33,7 +36,6 @@ module lookup_ports
   logic       accept;
 
   assign accept = req_valid && req_ready;
-  assign head_valid = entry_valid[read_pointer];
   assign head_request = entry[read_pointer];
 
   request_t incoming;
@@ -50,6 +52,24 @@ module lookup_ports
     end
   end
 
+  // next state
+  logic [1:0] next_entry_valid;
+  logic       next_read_pointer;
+  logic       head_written;
+
+  always_comb begin
+    next_entry_valid = entry_valid;
+    if (accept) begin
+      next_entry_valid[write_pointer] = 1'b1;
+    end
+    if (head_grant) begin
+      next_entry_valid[read_pointer] = 1'b0;
+    end
+  end
+
+  assign next_read_pointer = read_pointer ^ head_grant;
+  assign head_written = accept && write_pointer == next_read_pointer;
+
   // Ready is decided from registered state, taking this cycle's request as if it arrived.
   logic [1:0] buffered;
   logic [5:0] held;
@@ -62,18 +82,22 @@ module lookup_ports
       entry_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      head_valid <= 1'b0;
       req_ready <= 1'b0;
     end else begin
+      entry_valid <= next_entry_valid;
       if (accept) begin
-        entry_valid[write_pointer] <= 1'b1;
         write_pointer <= !write_pointer;
       end
-      if (head_grant) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
-      end
+      read_pointer <= next_read_pointer;
+      head_valid <= next_entry_valid[next_read_pointer];
       req_ready <= 3'(buffered) - 3'(head_grant) + 3'(req_ready) <= 3'd1 && held < 6'(QUEUE_DEPTH);
     end
+  end
+
+  // the index is only used while the head is valid
+  always_ff @(posedge clk) begin
+    head_index <= head_written ? req_va[7:0] : entry[next_read_pointer].va[7:0];
   end
 
 endmodule

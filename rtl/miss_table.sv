@@ -33,6 +33,7 @@ module miss_table
 
   // fill ops
   output logic                  fill_valid,
+  output logic                  fill_writes_tlb,
   output fill_t                 fill,
   output logic [7:0]            fill_set,
   input  logic                  fill_grant,
@@ -611,6 +612,8 @@ module miss_table
   // at least three cycles apart. The victim read starts with the set of the entry being loaded.
   // A purge marks entries only while the pipeline is empty and admission is closed, so a
   // candidate whose entry was marked is dropped in the next cycle, before it can be granted.
+  // A flop of its own marks an armed candidate that writes the TLB, so the macro write enable
+  // needs no decode of the candidate.
   logic [WALK_DEPTH-1:0] filling;
 
   always_comb begin
@@ -631,16 +634,20 @@ module miss_table
     if (!rst_n) begin
       fill_loaded <= 1'b0;
       fill_armed <= 1'b0;
+      fill_writes_tlb <= 1'b0;
       fill_pointer <= '0;
     end else if (fill_load) begin
       fill_loaded <= 1'b1;
       fill_armed <= 1'b0;
+      fill_writes_tlb <= 1'b0;
       fill_pointer <= fill_word.entry + 5'd1;
     end else if (fill_grant || |(stale & filling)) begin
       fill_loaded <= 1'b0;
       fill_armed <= 1'b0;
+      fill_writes_tlb <= 1'b0;
     end else begin
       fill_armed <= fill_loaded;
+      fill_writes_tlb <= fill_loaded && !fill.gpc && fill.fault == FAULT_NONE;
     end
   end
 

@@ -1,7 +1,8 @@
 // Head of the pipeline. Each cycle one op is granted from registered requests only: a purge op,
 // else a fill, else a replay, else a new lookup, with the two ports taken in turn for replays and
-// for lookups. The granted op's set index, read enables and fill write go straight to the eight
-// TLB macros, and the op is registered as S1. While a purge holds admission closed only its own
+// for lookups. The picks are one-hot terms of the registered valid bits, and the granted op's set
+// index is an AND-OR of registered indices, so that it reaches the eight TLB macros a few gates
+// after the clock. The op is registered as S1. While a purge holds admission closed only its own
 // ops are granted.
 module op_arbiter
   import smiltene_pkg::*;
@@ -12,12 +13,13 @@ module op_arbiter
 
   // purge ops
   input  logic            purge_op_valid,
-  input  logic            purge_op_gpc,
+  input  logic            purge_op_tlb,
   input  logic [7:0]      purge_op_index,
   input  request_t        purge_request,
 
   // fills, with the victim way chosen a cycle ahead
   input  logic            fill_valid,
+  input  logic            fill_writes_tlb,
   input  fill_t           fill,
   input  logic [1:0]      fill_victim,
   output logic            fill_grant,
@@ -30,6 +32,7 @@ module op_arbiter
 
   // new lookups from the port buffers
   input  logic [1:0]      lookup_valid,
+  input  logic [1:0][7:0] lookup_index,
   input  request_t [1:0]  lookup_request,
   input  logic [1:0][3:0] lookup_slot,
   output logic [1:0]      lookup_grant,
@@ -47,88 +50,54 @@ module op_arbiter
   output op_t             s1
 );
 
-  logic lookup_turn;
-  logic replay_turn;
-  logic pick_purge;
-  logic pick_fill;
-  logic pick_replay;
-  logic pick_lookup;
-  logic replay_port;
-  logic lookup_port;
+  logic       lookup_turn;
+  logic       replay_turn;
+  logic       open;
+  logic       pick_purge;
+  logic       pick_fill;
+  logic [1:0] pick_replay;
+  logic [1:0] pick_lookup;
 
   // grant
+  assign open = admission_open && !purge_op_valid;
   assign pick_purge = purge_op_valid;
-  assign pick_fill = !pick_purge && admission_open && fill_valid;
-  assign pick_replay = !pick_purge && !pick_fill && admission_open && |replay_valid;
-  assign pick_lookup = !pick_purge && !pick_fill && !pick_replay && admission_open && |lookup_valid;
-  assign replay_port = &replay_valid ? replay_turn : replay_valid[1];
-  assign lookup_port = &lookup_valid ? lookup_turn : lookup_valid[1];
+  assign pick_fill = open && fill_valid;
+  assign pick_replay[0] = open && !fill_valid && replay_valid[0] && !(replay_valid[1] && replay_turn);
+  assign pick_replay[1] = open && !fill_valid && replay_valid[1] && !(replay_valid[0] && !replay_turn);
+  assign pick_lookup[0] = open && !fill_valid && replay_valid == 2'b00 && lookup_valid[0] &&
+                          !(lookup_valid[1] && lookup_turn);
+  assign pick_lookup[1] = open && !fill_valid && replay_valid == 2'b00 && lookup_valid[1] &&
+                          !(lookup_valid[0] && !lookup_turn);
 
   assign fill_grant = pick_fill;
-
-  always_comb begin
-    replay_grant = '0;
-    lookup_grant = '0;
-    replay_grant[replay_port] = pick_replay;
-    lookup_grant[lookup_port] = pick_lookup;
-  end
+  assign replay_grant = pick_replay;
+  assign lookup_grant = pick_lookup;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_turn <= 1'b0;
       replay_turn <= 1'b0;
     end else begin
-      if (pick_lookup) begin
-        lookup_turn <= !lookup_port;
+      if (|pick_lookup) begin
+        lookup_turn <= pick_lookup[0];
       end
-      if (pick_replay) begin
-        replay_turn <= !replay_port;
+      if (|pick_replay) begin
+        replay_turn <= pick_replay[0];
       end
-    end
-  end
-
-  // granted op
-  op_t op;
-
-  always_comb begin
-    op = '0;
-    if (pick_purge) begin
-      op.valid = 1'b1;
-      op.kind = purge_op_gpc ? OP_PURGE_GPC : OP_PURGE_TLB;
-      op.index = purge_op_index;
-      op.request = purge_request;
-    end else if (pick_fill) begin
-      op.valid = 1'b1;
-      op.kind = fill.gpc ? OP_FILL_GPC : OP_FILL_TLB;
-      op.port = fill.port;
-      op.slot = fill.slot;
-      op.entry = fill.entry;
-      op.index = fill.request.va[7:0];
-      op.request = fill.request;
-      op.translation = fill.translation;
-      op.fault = fill.fault;
-      op.descriptor = fill.descriptor;
-    end else if (pick_replay) begin
-      op.valid = 1'b1;
-      op.kind = OP_LOOKUP;
-      op.port = replay_port;
-      op.slot = replay_slot[replay_port];
-      op.index = replay_request[replay_port].va[7:0];
-      op.request = replay_request[replay_port];
-    end else if (pick_lookup) begin
-      op.valid = 1'b1;
-      op.kind = OP_LOOKUP;
-      op.port = lookup_port;
-      op.slot = lookup_slot[lookup_port];
-      op.index = lookup_request[lookup_port].va[7:0];
-      op.request = lookup_request[lookup_port];
     end
   end
 
   // TLB macros: lookups and purge ops read every way, a fill writes its victim
-  assign fill_write = pick_fill && !fill.gpc && fill.fault == FAULT_NONE;
-  assign tlb_address = op.index;
-  assign tlb_read = {4{(pick_purge && !purge_op_gpc) || pick_replay || pick_lookup}};
+  always_comb begin
+    tlb_address = ({8{pick_purge}} & purge_op_index) | ({8{pick_fill}} & fill.request.va[7:0]);
+    for (int port = 0; port < 2; port++) begin
+      tlb_address = tlb_address | ({8{pick_replay[port]}} & replay_request[port].va[7:0]);
+      tlb_address = tlb_address | ({8{pick_lookup[port]}} & lookup_index[port]);
+    end
+  end
+
+  assign fill_write = open && fill_writes_tlb;
+  assign tlb_read = {4{purge_op_tlb || (open && !fill_valid && (|replay_valid || |lookup_valid))}};
   assign tlb_write = fill_write ? 4'b0001 << fill_victim : 4'b0000;
 
   always_comb begin
@@ -143,6 +112,41 @@ module op_arbiter
     tlb_data_word.perm = fill.translation.perm;
     tlb_data_word.size = fill.translation.size;
     tlb_data_word.spare = '0;
+  end
+
+  // granted op
+  op_t op;
+
+  always_comb begin
+    op = '0;
+    if (pick_purge) begin
+      op.valid = 1'b1;
+      op.kind = purge_op_tlb ? OP_PURGE_TLB : OP_PURGE_GPC;
+      op.request = purge_request;
+    end else if (pick_fill) begin
+      op.valid = 1'b1;
+      op.kind = fill.gpc ? OP_FILL_GPC : OP_FILL_TLB;
+      op.port = fill.port;
+      op.slot = fill.slot;
+      op.entry = fill.entry;
+      op.request = fill.request;
+      op.translation = fill.translation;
+      op.fault = fill.fault;
+      op.descriptor = fill.descriptor;
+    end else if (|pick_replay) begin
+      op.valid = 1'b1;
+      op.kind = OP_LOOKUP;
+      op.port = pick_replay[1];
+      op.slot = replay_slot[pick_replay[1]];
+      op.request = replay_request[pick_replay[1]];
+    end else if (|pick_lookup) begin
+      op.valid = 1'b1;
+      op.kind = OP_LOOKUP;
+      op.port = pick_lookup[1];
+      op.slot = lookup_slot[pick_lookup[1]];
+      op.request = lookup_request[pick_lookup[1]];
+    end
+    op.index = tlb_address;
   end
 
   // S1

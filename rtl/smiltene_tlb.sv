@@ -117,6 +117,7 @@ module smiltene_tlb
 
   // lookup ports
   logic [1:0]            lookup_valid;
+  logic [1:0][7:0]       lookup_index;
   request_t [1:0]        lookup_request;
   logic [1:0]            lookup_grant;
   logic [1:0][3:0]       lookup_slot;
@@ -149,6 +150,7 @@ module smiltene_tlb
     .req_sec      (itlb_req_sec),
     .req_access   (itlb_req_access),
     .head_valid   (lookup_valid[0]),
+    .head_index   (lookup_index[0]),
     .head_request (lookup_request[0]),
     .head_grant   (lookup_grant[0]),
     .occupied     (occupied[0]),
@@ -166,6 +168,7 @@ module smiltene_tlb
     .req_sec      (dtlb_req_sec),
     .req_access   (dtlb_req_access),
     .head_valid   (lookup_valid[1]),
+    .head_index   (lookup_index[1]),
     .head_request (lookup_request[1]),
     .head_grant   (lookup_grant[1]),
     .occupied     (occupied[1]),
@@ -232,7 +235,7 @@ module smiltene_tlb
   logic       tlb_flash_clear;
   logic       gpc_flash_clear;
   logic       purge_op_valid;
-  logic       purge_op_gpc;
+  logic       purge_op_tlb;
   logic [7:0] purge_op_index;
 
   invalidation_engine purge_engine (
@@ -256,12 +259,13 @@ module smiltene_tlb
     .tlb_flash_clear  (tlb_flash_clear),
     .gpc_flash_clear  (gpc_flash_clear),
     .purge_op_valid   (purge_op_valid),
-    .purge_op_gpc     (purge_op_gpc),
+    .purge_op_tlb     (purge_op_tlb),
     .purge_op_index   (purge_op_index)
   );
 
   // S1
   logic           fill_valid;
+  logic           fill_writes_tlb;
   fill_t          fill;
   logic [7:0]     fill_set;
   logic [1:0]     fill_victim;
@@ -275,32 +279,34 @@ module smiltene_tlb
   op_t            s1;
 
   op_arbiter arbiter (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .admission_open (admission_open),
-    .purge_op_valid (purge_op_valid),
-    .purge_op_gpc   (purge_op_gpc),
-    .purge_op_index (purge_op_index),
-    .purge_request  (purge_request),
-    .fill_valid     (fill_valid),
-    .fill           (fill),
-    .fill_victim    (fill_victim),
-    .fill_grant     (fill_grant),
-    .replay_valid   (replay_valid),
-    .replay_request (replay_request),
-    .replay_slot    (replay_slot),
-    .replay_grant   (replay_grant),
-    .lookup_valid   (lookup_valid),
-    .lookup_request (lookup_request),
-    .lookup_slot    (lookup_slot),
-    .lookup_grant   (lookup_grant),
-    .tlb_address    (tlb_address),
-    .tlb_read       (tlb_read),
-    .tlb_write      (tlb_write),
-    .tlb_tag_word   (tlb_tag_word),
-    .tlb_data_word  (tlb_data_word),
-    .fill_write     (fill_write),
-    .s1             (s1)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .admission_open  (admission_open),
+    .purge_op_valid  (purge_op_valid),
+    .purge_op_tlb    (purge_op_tlb),
+    .purge_op_index  (purge_op_index),
+    .purge_request   (purge_request),
+    .fill_valid      (fill_valid),
+    .fill_writes_tlb (fill_writes_tlb),
+    .fill            (fill),
+    .fill_victim     (fill_victim),
+    .fill_grant      (fill_grant),
+    .replay_valid    (replay_valid),
+    .replay_request  (replay_request),
+    .replay_slot     (replay_slot),
+    .replay_grant    (replay_grant),
+    .lookup_valid    (lookup_valid),
+    .lookup_index    (lookup_index),
+    .lookup_request  (lookup_request),
+    .lookup_slot     (lookup_slot),
+    .lookup_grant    (lookup_grant),
+    .tlb_address     (tlb_address),
+    .tlb_read        (tlb_read),
+    .tlb_write       (tlb_write),
+    .tlb_tag_word    (tlb_tag_word),
+    .tlb_data_word   (tlb_data_word),
+    .fill_write      (fill_write),
+    .s1              (s1)
   );
 
   // S2 to S4
@@ -492,6 +498,7 @@ module smiltene_tlb
     .fetch_alloc_possible   (fetch_alloc_possible),
     .fetch_alloc_port       (fetch_alloc_port),
     .fill_valid             (fill_valid),
+    .fill_writes_tlb        (fill_writes_tlb),
     .fill                   (fill),
     .fill_set               (fill_set),
     .fill_grant             (fill_grant),
