@@ -33,6 +33,7 @@ module invalidation_engine
   // purge ops, taken by the arbiter ahead of everything else
   output logic        purge_op_valid,
   output logic        purge_op_tlb,
+  output logic        purge_op_gpc,
   output logic [7:0]  purge_op_index
 );
 
@@ -116,6 +117,7 @@ module invalidation_engine
       inv_ack_valid <= 1'b0;
       purge_op_valid <= 1'b0;
       purge_op_tlb <= 1'b0;
+      purge_op_gpc <= 1'b0;
       purge_op_index <= '0;
     end else begin
       case (state)
@@ -135,6 +137,7 @@ module invalidation_engine
           purge_op_index <= '0;
           purge_op_valid <= tlb_sweep || gpc_sweep;
           purge_op_tlb <= tlb_sweep;
+          purge_op_gpc <= gpc_sweep;
           if (tlb_sweep || gpc_sweep) begin
             state <= PURGE_SWEEP;
           end else begin
@@ -146,6 +149,7 @@ module invalidation_engine
           if (gpc_sweep || purge_op_index == 8'hff) begin
             purge_op_valid <= 1'b0;
             purge_op_tlb <= 1'b0;
+            purge_op_gpc <= 1'b0;
             state <= PURGE_SETTLE;
           end
         end

@@ -14,6 +14,7 @@ module op_arbiter
   // purge ops
   input  logic            purge_op_valid,
   input  logic            purge_op_tlb,
+  input  logic            purge_op_gpc,
   input  logic [7:0]      purge_op_index,
   input  request_t        purge_request,
 
@@ -59,8 +60,8 @@ module op_arbiter
   logic [1:0] pick_lookup;
 
   // grant
-  assign open = admission_open && !purge_op_valid;
-  assign pick_purge = purge_op_valid;
+  assign pick_purge = purge_op_tlb || purge_op_gpc;
+  assign open = admission_open && !pick_purge;
   assign pick_fill = open && fill_valid;
   assign pick_replay[0] = open && !fill_valid && replay_valid[0] && !(replay_valid[1] && replay_turn);
   assign pick_replay[1] = open && !fill_valid && replay_valid[1] && !(replay_valid[0] && !replay_turn);
@@ -87,18 +88,35 @@ module op_arbiter
     end
   end
 
+  assign fill_write = open && fill_writes_tlb;
+
+  // The macro selects repeat the picks with purge_op_valid in place of pick_purge. It is the same
+  // flag from a flop of its own, so synthesis keeps the selects apart from the wide op mux.
+  logic       macro_open;
+  logic       select_fill;
+  logic [1:0] select_replay;
+  logic [1:0] select_lookup;
+
+  assign macro_open = admission_open && !purge_op_valid;
+  assign select_fill = macro_open && fill_valid;
+  assign select_replay[0] = macro_open && !fill_valid && replay_valid[0] && !(replay_valid[1] && replay_turn);
+  assign select_replay[1] = macro_open && !fill_valid && replay_valid[1] && !(replay_valid[0] && !replay_turn);
+  assign select_lookup[0] = macro_open && !fill_valid && replay_valid == 2'b00 && lookup_valid[0] &&
+                            !(lookup_valid[1] && lookup_turn);
+  assign select_lookup[1] = macro_open && !fill_valid && replay_valid == 2'b00 && lookup_valid[1] &&
+                            !(lookup_valid[0] && !lookup_turn);
+
   // TLB macros: lookups and purge ops read every way, a fill writes its victim
   always_comb begin
-    tlb_address = ({8{pick_purge}} & purge_op_index) | ({8{pick_fill}} & fill.request.va[7:0]);
+    tlb_address = ({8{purge_op_valid}} & purge_op_index) | ({8{select_fill}} & fill.request.va[7:0]);
     for (int port = 0; port < 2; port++) begin
-      tlb_address = tlb_address | ({8{pick_replay[port]}} & replay_request[port].va[7:0]);
-      tlb_address = tlb_address | ({8{pick_lookup[port]}} & lookup_index[port]);
+      tlb_address = tlb_address | ({8{select_replay[port]}} & replay_request[port].va[7:0]);
+      tlb_address = tlb_address | ({8{select_lookup[port]}} & lookup_index[port]);
     end
   end
 
-  assign fill_write = open && fill_writes_tlb;
-  assign tlb_read = {4{purge_op_tlb || (open && !fill_valid && (|replay_valid || |lookup_valid))}};
-  assign tlb_write = fill_write ? 4'b0001 << fill_victim : 4'b0000;
+  assign tlb_read = {4{purge_op_tlb || (macro_open && !fill_valid && (|replay_valid || |lookup_valid))}};
+  assign tlb_write = macro_open && fill_writes_tlb ? 4'b0001 << fill_victim : 4'b0000;
 
   always_comb begin
     tlb_tag_word.va_tag = fill.request.va[35:8];

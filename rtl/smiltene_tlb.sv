@@ -236,6 +236,7 @@ module smiltene_tlb
   logic       gpc_flash_clear;
   logic       purge_op_valid;
   logic       purge_op_tlb;
+  logic       purge_op_gpc;
   logic [7:0] purge_op_index;
 
   invalidation_engine purge_engine (
@@ -260,6 +261,7 @@ module smiltene_tlb
     .gpc_flash_clear  (gpc_flash_clear),
     .purge_op_valid   (purge_op_valid),
     .purge_op_tlb     (purge_op_tlb),
+    .purge_op_gpc     (purge_op_gpc),
     .purge_op_index   (purge_op_index)
   );
 
@@ -284,6 +286,7 @@ module smiltene_tlb
     .admission_open  (admission_open),
     .purge_op_valid  (purge_op_valid),
     .purge_op_tlb    (purge_op_tlb),
+    .purge_op_gpc    (purge_op_gpc),
     .purge_op_index  (purge_op_index),
     .purge_request   (purge_request),
     .fill_valid      (fill_valid),
