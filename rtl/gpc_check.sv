@@ -116,14 +116,18 @@ module gpc_check
   assign walk_miss_request = s4.request;
 
   // GPC macros
-  logic fill_write;
-
-  assign fill_write = s4.writes_gpc;
   assign gpc_address = s4.translation.pa[11:4];
   assign gpc_read = next.gpc_read;
-  assign gpc_write = fill_write ? (victim ? 2'b10 : 2'b01) : 2'b00;
+  assign gpc_write = s4.writes_gpc ? (victim ? 2'b10 : 2'b01) : 2'b00;
   assign gpc_write_tag = s4.translation.pa[35:12];
   assign gpc_write_descriptor = s4.descriptor;
+
+  // The valid and LRU updates decode the fill from the record, the same condition as the
+  // writes_gpc flop, so that flop drives the macros alone. The condition matches a fault of 0
+  // for a fill but leaves the enable out of the path.
+  logic fill_write;
+
+  assign fill_write = s4.valid && s4.kind == OP_FILL_GPC && s4.fault == FAULT_NONE && s4.permitted;
 
   // S5 and S6. A lookup that missed the TLB waits for its entry from S7 on, so an entry that retires
   // while the lookup is still in S5 or S6 wakes it here.
