@@ -29,8 +29,8 @@ Units
 ====================  =========  ======================================================
 module                instances  job
 ====================  =========  ======================================================
-lookup_ports          2          two-entry input buffer of one port, ``req_ready``
-                                 from a flop
+lookup_ports          2          two-entry input buffer of one port, ``req_ready``,
+                                 head valid bit and head set index from flops
 response_queue        2          16 slots per port in order of acceptance, replay
                                  offers, output register
 op_arbiter            1          grants one op a cycle, drives the TLB macros for S1,
@@ -84,12 +84,27 @@ GPC purge    invalidation engine     reads one GPC set and clears the valid bit 
 ===========  ======================  ==================================================
 
 The arbiter grants, in this order: a purge op, a fill, a replay, a new lookup.
-Replays and new lookups take the two ports in turn when both have one. Every
-input of the arbiter is a flop (the buffer heads, the replay offers, the fill
-candidate with its victim, the purge op request and the admission flag), so the
-grant is only a few gates deep. This matters because the granted op's set
-index must cross the strip to all eight TLB macros and meet their setup in the
-same cycle. While a purge holds admission closed, only its own ops are granted.
+Replays and new lookups take the two ports in turn when both have one. While a
+purge holds admission closed, only its own ops are granted.
+
+The granted op's set index must cross the strip to all eight TLB macros and
+meet their setup in the same cycle, which is why the grant is kept a few gates
+deep. Every input of the arbiter is a flop of its own:
+
+* the admission flag, and the purge op's valid, kind flags and set index
+* the fill candidate, its victim way and a flag that the armed candidate
+  writes the TLB (no GPC fill, no fault)
+* the replay offer of each queue
+* the head valid bit and head set index of each port buffer, which the buffer
+  loads from its next state, so that no read-pointer mux sits ahead of the
+  grant
+
+Each pick is a one-hot AND of these flops, and the macro address is an AND-OR
+of the picks with the registered set indices. The picks that reach the macros
+are computed a second time for the S1 record and the grants, from the purge
+op's two kind flags in place of its valid flop. The two sets are equal in
+every cycle, but synthesis cannot merge them, so the macro selects do not drive
+the wide record mux.
 
 Pipeline
 --------
@@ -156,6 +171,23 @@ The enable is sampled once per pass through S5. A replayed lookup passes S5
 again and samples it again, which the interface specification allows because
 the lookup was accepted before any later write of ``CTRL``. Fill ops do not
 sample the enable, since they answer a lookup that already saw it set.
+
+The GPC macro enables do not wait for this sorting. Three flags are registered
+with the S4 record and give the same result as the table:
+
+====================  ===============================================================
+flag                  set for
+====================  ===============================================================
+reads GPC             a GPC purge op, or a TLB fill that carries no fault and is
+                      permitted
+reads GPC if enabled  a lookup with exactly one TLB way hit that is permitted
+writes GPC            a GPC fill that carries no fault and is permitted
+====================  ===============================================================
+
+At S5 the read enable is the first flag, or the second while ``CTRL.gpc_en``
+is 1, and the third writes the GPC victim way. The valid and LRU updates
+decode the same fill condition from the record, so that the third flag drives
+the macros alone.
 
 Results at S7
 '''''''''''''
@@ -705,6 +737,40 @@ specification (pending row ``reg_write_across_core_reset``). It was left for
 a later change because a change to the bridge re-runs the whole flow, which
 did not fit beside the first full pass.
 
+The first reason led to a change of the grant and of the S5 enables after
+freeze. The worst S1 path of route-01 started at
+``data_port.entry_valid[0]_reg``. The head valid bit was muxed by the read
+pointer, then ranked behind purge op, fill and replay, and only then selected
+among the four set index sources, before the two ``BUFx24`` of the broadcast.
+Now every input of the arbiter is a flop of its own and the picks are one-hot
+terms, as described under Operations. The S5 enables come from flags of the
+S4 record, as described under Sorting out the TLB result at S5. No stage was
+added. Every port behaves as before in every cycle, and each testbench run
+prints the same checks and figures as before the change. The change adds 25
+flops, and synthesis gives 57,965 cells.
+
+The table gives the worst setup path into each kind of macro pin, at SS with
+ideal clocks, for the frozen RTL and for the changed one, as slack and as the
+number of cells between the launch flop and the pin:
+
+========================  ===============  ===============  ===============  ===============
+pins                      synthesis,       synthesis,       placement,       placement,
+                          before           after            before           after
+========================  ===============  ===============  ===============  ===============
+S1 ``addr_in``            +190.6 ps, 11    +315.4 ps, 6     +113.3 ps, 15    +239.2 ps, 8
+S1 ``ce_in``              +474.8 ps, 9     +588.2 ps, 5     +36.2 ps, 14     +227.6 ps, 8
+S1 ``we_in``              +626.8 ps, 4     +683.9 ps, 3     +287.8 ps, 7     +398.1 ps, 6
+S1 ``wd_in``              +716.7 ps, 1     +708.2 ps, 1     +514.0 ps, 6     +552.2 ps, 3
+S5 ``addr_in``            +719.9 ps, 1     +719.9 ps, 1     +660.9 ps, 3     +672.3 ps, 3
+S5 ``ce_in``              +521.7 ps, 8     +555.5 ps, 6     +228.5 ps, 9     +308.5 ps, 6
+S5 ``we_in``              +639.0 ps, 6     +653.4 ps, 5     +261.3 ps, 9     +449.1 ps, 5
+S5 ``wd_in``              +778.7 ps, 1     +783.6 ps, 1     +663.2 ps, 2     +536.0 ps, 3
+========================  ===============  ===============  ===============  ===============
+
+Synthesis has no wires, and its last gate drives all eight macros without a
+buffer. The placed figures come from ``make placed`` with the placement's wire
+estimate and include its buffers.
+
 Budgets
 -------
 
@@ -717,7 +783,7 @@ Timing. Each stage has one core period of 1,000 ps, less 30 ps of uncertainty
 and the capture register's setup, with 5% OCV on cells and nets and 10% on the
 macros, whose Liberty is a typical-only view. S1 and S5 drive the macros from
 the registered grant and need the macros' 50 ps setup, so they carry the least
-logic. At placement S1 has 31.6 ps of slack and S5 269.7 ps (place-02).
+logic. Their slack at placement is given under RTL freeze.
 Port budgets count from the mean clock arrival at the registers.
 
 SLVT cells may be at most 28% of the cells. LVT is the default, and placement

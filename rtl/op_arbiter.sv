@@ -1,9 +1,8 @@
 // Head of the pipeline. Each cycle one op is granted from registered requests only: a purge op,
 // else a fill, else a replay, else a new lookup, with the two ports taken in turn for replays and
-// for lookups. The picks are one-hot terms of the registered valid bits, and the granted op's set
-// index is an AND-OR of registered indices, so that it reaches the eight TLB macros a few gates
-// after the clock. The op is registered as S1. While a purge holds admission closed only its own
-// ops are granted.
+// for lookups, and only purge ops while a purge holds admission closed. The picks are one-hot terms
+// of registered valid bits and the set index is an AND-OR of registered indices, so the index
+// reaches the eight TLB macros a few gates after the clock. The granted op is registered as S1.
 module op_arbiter
   import smiltene_pkg::*;
 (
