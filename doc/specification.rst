@@ -676,11 +676,18 @@ checkerboard, in two rows, and are given to sign-off as feed points.
 The strap sizes follow from the 3% static drop a rail, which is 21 mV at the
 typical corner's 0.7 V. At about 40 mW of logic over the strip plus 16.8 mW of
 macros, each of the nine or ten bumps of a rail feeds about 6 mA. A 0.544 um M7
-strap of each net every 5.44 um is 4.0 ohm a square a net, so current spread
-over 20 um drops about 1.6 mV and over 40 um about 6.4 mV. The 0.288 um M6
+strap of each net every 2.72 um is 2.0 ohm a square a net, so current spread
+over 20 um drops about 0.8 mV and over 40 um about 3.2 mV. The 0.288 um M6
 pairs every 5.4 um are 7.1 ohm a square a net, 2.8 mV over 20 um. That leaves
-about half of the budget for the vias and the M5, M2 and M1 rails, and 75% of
-the M7 tracks and 84% of the M6 tracks to signals.
+most of the budget for the vias and the M5, M2 and M1 rails, 60% of the M7
+tracks and 84% of the M6 tracks to signals.
+
+The M7 straps were at first every 5.44 um. On route-01 the worst VSS drop was
+24.1 mV (3.44%) at a clock gate in the GPC channel, midway between the two bump
+rows. Along the path of least drop from that cell to its bump, M7 took 12 mV,
+the M1 and M2 rails about 11 mV, M5 2 mV and the vias the rest. Signals used
+1.2% of M7, and the deck allows an M7 strap no wider than 0.64 um (M7.W.2), so
+the pitch was halved.
 
 Clocking
 --------

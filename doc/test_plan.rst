@@ -195,7 +195,7 @@ mutants. Nothing is excluded. The run ``signoff run signoff/smiltene_tlb.toml
 ========  ==========  =====
 measure   reached     share
 ========  ==========  =====
-lines     792 of 796  99.5%
+lines     814 of 818  99.5%
 branches  309 of 312  99.0%
 ========  ==========  =====
 
@@ -208,13 +208,26 @@ place                      why it is not reached
                            lookup. That takes tables that give a page another size or
                            global bit in another ASID, and the bench's tables depend
                            only on VA, VMID and security state.
-``gpc_check.sv`` 219, 220  Fault 7 from the GPC needs both ways to hold one
+``gpc_check.sv`` 221, 222  Fault 7 from the GPC needs both ways to hold one
                            descriptor, but a descriptor is fetched only while the
                            GPC does not hold it and no fetch of it is out.
 ``config_regs.sv`` 110     The syndrome registers run on a gated clock that is enabled
                            only by the reset, a record or a clear, so the empty branch
                            where none of them applies is never taken.
 =========================  ===========================================================
+
+Mutants
+-------
+
+The mutant run (``signoff run signoff/smiltene_tlb.toml --only mutants``)
+on the RTL with the S1 and bridge changes catches 29 of 30 mutants and 20 of
+20 in control logic, and proves two more equivalent. The one survivor sets
+bit 1 of a field that a purge op leaves at zero in the arbiter's S1 record
+(``op_arbiter.sv`` line 139, the mux of the purge branch). The slot, entry
+and port fields of a purge op are not read by any later stage, so the
+mutant changes no output, and no test can catch it. The earlier survivor in
+the second stage of ``core_reset_sync`` is now caught by the core-reset
+sweep.
 
 Review findings
 ---------------

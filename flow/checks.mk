@@ -36,9 +36,10 @@ PATHS_SPEF ?= $(RESULTS)/final.spef
 macro-paths: $(PATHS_ODB) $(PATHS_SPEF)
 	PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) $(OPENROAD) scripts/macro_paths.tcl
 
-# Hold buffers by the pins that they serve, on a database (a report, not a check)
+# Hold buffers by the pins that they serve, on a database that exists (a
+# report, not a check, so it builds nothing)
 HOLD_ODB ?= $(RESULTS)/final.odb
-hold-classes: $(HOLD_ODB)
+hold-classes:
 	HOLD_ODB=$(HOLD_ODB) HOLD_PREFIX=hold $(OPENROAD) scripts/hold_classes.tcl
 
 .DEFAULT_GOAL := $(checks_default_goal)

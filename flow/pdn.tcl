@@ -15,10 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (57 mA at 0.7 V), so each of the nine or ten bumps of a rail feeds about
 # 6 mA, and the 3% budget is 21 mV a rail.
 #
-# M7 (0.4 ohm/sq) carries the current north and south. A 0.544 um strap of
-# each net every 5.44 um, interleaved, is 4.0 ohm/sq a net: 1.6 mV over 20 um
-# of spread and 6.4 mV over 40 um. It takes a quarter of the M7 tracks, which
-# the strip can spare because its long signals run east to west.
+# M7 (0.4 ohm/sq) carries the current north and south to the bump rows. A
+# 0.544 um strap of each net every 2.72 um, interleaved, is 2.0 ohm/sq a net.
+# At every 5.44 um, M7 carried 12 of the 24.1 mV of VSS drop at the worst
+# point of route-01 (a channel cell midway between the bump rows), and the
+# rails most of the rest; signals used 1.2% of M7. The strap cannot be wider
+# than 0.64 um (M7.W.2), so there are twice as many. They take 40% of M7.
 #
 # M6 (0.38 ohm/sq) spreads the current east and west between the columns.
 # The 0.288 um pairs every 5.4 um are 7.1 ohm/sq a net, 2.8 mV over 20 um, and
@@ -32,7 +34,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.176 -pitch 5.44 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.816 -pitch 2.72 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -64,6 +64,19 @@ cells                                  71,358                 63,365
 cts stage time, 8 threads              2,318 s                about 840 s
 =====================================  =====================  =====================
 
+``make hold-classes`` counts the hold buffers of a database by the pins
+that their chains end on (a chain that ends on pins of two classes counts
+for both):
+
+=======================  ===========================  =========================
+hold buffers             route-01, final database     probe B after global route
+=======================  ===========================  =========================
+all                      15,689                       1,869
+ending on macro inputs   130                          0
+ending on scan inputs    11,913                       1,344
+ending on data inputs    5,667                        533
+=======================  ===========================  =========================
+
 Insertion is still about 100 ps over the plan's 300 ps: the tree has eight
 levels from the pin, each 40 to 55 ps at SS on the M5 wire estimate, and the
 balancing raises early groups towards the latest. Skew and hold are the
