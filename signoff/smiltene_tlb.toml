@@ -105,182 +105,359 @@ reason = "the scan protocol holds both resets inactive (high) through the whole 
 # VDD and VSS in a checkerboard, each 16 um pad fed on the M7 straps under it
 [power]
 sources.VDD = [
-  ["M7", 33.080, 15.310],
-  ["M7", 33.080, 21.310],
-  ["M7", 33.080, 27.310],
-  ["M7", 27.640, 15.310],
-  ["M7", 27.640, 21.310],
-  ["M7", 27.640, 27.310],
-  ["M7", 22.200, 15.310],
-  ["M7", 22.200, 21.310],
-  ["M7", 22.200, 27.310],
-  ["M7", 114.680, 15.310],
-  ["M7", 114.680, 21.310],
-  ["M7", 114.680, 27.310],
-  ["M7", 109.240, 15.310],
-  ["M7", 109.240, 21.310],
-  ["M7", 109.240, 27.310],
-  ["M7", 103.800, 15.310],
-  ["M7", 103.800, 21.310],
-  ["M7", 103.800, 27.310],
-  ["M7", 190.840, 15.310],
-  ["M7", 190.840, 21.310],
-  ["M7", 190.840, 27.310],
-  ["M7", 185.400, 15.310],
-  ["M7", 185.400, 21.310],
-  ["M7", 185.400, 27.310],
-  ["M7", 179.960, 15.310],
-  ["M7", 179.960, 21.310],
-  ["M7", 179.960, 27.310],
-  ["M7", 272.440, 15.310],
-  ["M7", 272.440, 21.310],
-  ["M7", 272.440, 27.310],
-  ["M7", 267.000, 15.310],
-  ["M7", 267.000, 21.310],
-  ["M7", 267.000, 27.310],
-  ["M7", 261.560, 15.310],
-  ["M7", 261.560, 21.310],
-  ["M7", 261.560, 27.310],
-  ["M7", 354.040, 15.310],
-  ["M7", 354.040, 21.310],
-  ["M7", 354.040, 27.310],
-  ["M7", 348.600, 15.310],
-  ["M7", 348.600, 21.310],
-  ["M7", 348.600, 27.310],
-  ["M7", 343.160, 15.310],
-  ["M7", 343.160, 21.310],
-  ["M7", 343.160, 27.310],
-  ["M7", 71.160, 55.310],
-  ["M7", 71.160, 61.310],
-  ["M7", 71.160, 67.310],
-  ["M7", 65.720, 55.310],
-  ["M7", 65.720, 61.310],
-  ["M7", 65.720, 67.310],
-  ["M7", 60.280, 55.310],
-  ["M7", 60.280, 61.310],
-  ["M7", 60.280, 67.310],
-  ["M7", 152.760, 55.310],
-  ["M7", 152.760, 61.310],
-  ["M7", 152.760, 67.310],
-  ["M7", 147.320, 55.310],
-  ["M7", 147.320, 61.310],
-  ["M7", 147.320, 67.310],
-  ["M7", 141.880, 55.310],
-  ["M7", 141.880, 61.310],
-  ["M7", 141.880, 67.310],
-  ["M7", 234.360, 55.310],
-  ["M7", 234.360, 61.310],
-  ["M7", 234.360, 67.310],
-  ["M7", 228.920, 55.310],
-  ["M7", 228.920, 61.310],
-  ["M7", 228.920, 67.310],
-  ["M7", 223.480, 55.310],
-  ["M7", 223.480, 61.310],
-  ["M7", 223.480, 67.310],
-  ["M7", 310.520, 55.310],
-  ["M7", 310.520, 61.310],
-  ["M7", 310.520, 67.310],
-  ["M7", 305.080, 55.310],
-  ["M7", 305.080, 61.310],
-  ["M7", 305.080, 67.310],
-  ["M7", 299.640, 55.310],
-  ["M7", 299.640, 61.310],
-  ["M7", 299.640, 67.310],
-  ["M7", 392.120, 55.310],
-  ["M7", 392.120, 61.310],
-  ["M7", 392.120, 67.310],
-  ["M7", 386.680, 55.310],
-  ["M7", 386.680, 61.310],
-  ["M7", 386.680, 67.310],
-  ["M7", 381.240, 55.310],
-  ["M7", 381.240, 61.310],
-  ["M7", 381.240, 67.310]
+  ["M7", 31.720, 15.310],
+  ["M7", 31.720, 21.310],
+  ["M7", 31.720, 27.310],
+  ["M7", 29.000, 15.310],
+  ["M7", 29.000, 21.310],
+  ["M7", 29.000, 27.310],
+  ["M7", 26.280, 15.310],
+  ["M7", 26.280, 21.310],
+  ["M7", 26.280, 27.310],
+  ["M7", 23.560, 15.310],
+  ["M7", 23.560, 21.310],
+  ["M7", 23.560, 27.310],
+  ["M7", 20.840, 15.310],
+  ["M7", 20.840, 21.310],
+  ["M7", 20.840, 27.310],
+  ["M7", 18.120, 15.310],
+  ["M7", 18.120, 21.310],
+  ["M7", 18.120, 27.310],
+  ["M7", 113.320, 15.310],
+  ["M7", 113.320, 21.310],
+  ["M7", 113.320, 27.310],
+  ["M7", 110.600, 15.310],
+  ["M7", 110.600, 21.310],
+  ["M7", 110.600, 27.310],
+  ["M7", 107.880, 15.310],
+  ["M7", 107.880, 21.310],
+  ["M7", 107.880, 27.310],
+  ["M7", 105.160, 15.310],
+  ["M7", 105.160, 21.310],
+  ["M7", 105.160, 27.310],
+  ["M7", 102.440, 15.310],
+  ["M7", 102.440, 21.310],
+  ["M7", 102.440, 27.310],
+  ["M7", 99.720, 15.310],
+  ["M7", 99.720, 21.310],
+  ["M7", 99.720, 27.310],
+  ["M7", 192.200, 15.310],
+  ["M7", 192.200, 21.310],
+  ["M7", 192.200, 27.310],
+  ["M7", 189.480, 15.310],
+  ["M7", 189.480, 21.310],
+  ["M7", 189.480, 27.310],
+  ["M7", 186.760, 15.310],
+  ["M7", 186.760, 21.310],
+  ["M7", 186.760, 27.310],
+  ["M7", 184.040, 15.310],
+  ["M7", 184.040, 21.310],
+  ["M7", 184.040, 27.310],
+  ["M7", 181.320, 15.310],
+  ["M7", 181.320, 21.310],
+  ["M7", 181.320, 27.310],
+  ["M7", 178.600, 15.310],
+  ["M7", 178.600, 21.310],
+  ["M7", 178.600, 27.310],
+  ["M7", 273.800, 15.310],
+  ["M7", 273.800, 21.310],
+  ["M7", 273.800, 27.310],
+  ["M7", 271.080, 15.310],
+  ["M7", 271.080, 21.310],
+  ["M7", 271.080, 27.310],
+  ["M7", 268.360, 15.310],
+  ["M7", 268.360, 21.310],
+  ["M7", 268.360, 27.310],
+  ["M7", 265.640, 15.310],
+  ["M7", 265.640, 21.310],
+  ["M7", 265.640, 27.310],
+  ["M7", 262.920, 15.310],
+  ["M7", 262.920, 21.310],
+  ["M7", 262.920, 27.310],
+  ["M7", 260.200, 15.310],
+  ["M7", 260.200, 21.310],
+  ["M7", 260.200, 27.310],
+  ["M7", 352.680, 15.310],
+  ["M7", 352.680, 21.310],
+  ["M7", 352.680, 27.310],
+  ["M7", 349.960, 15.310],
+  ["M7", 349.960, 21.310],
+  ["M7", 349.960, 27.310],
+  ["M7", 347.240, 15.310],
+  ["M7", 347.240, 21.310],
+  ["M7", 347.240, 27.310],
+  ["M7", 344.520, 15.310],
+  ["M7", 344.520, 21.310],
+  ["M7", 344.520, 27.310],
+  ["M7", 341.800, 15.310],
+  ["M7", 341.800, 21.310],
+  ["M7", 341.800, 27.310],
+  ["M7", 339.080, 15.310],
+  ["M7", 339.080, 21.310],
+  ["M7", 339.080, 27.310],
+  ["M7", 72.520, 55.310],
+  ["M7", 72.520, 61.310],
+  ["M7", 72.520, 67.310],
+  ["M7", 69.800, 55.310],
+  ["M7", 69.800, 61.310],
+  ["M7", 69.800, 67.310],
+  ["M7", 67.080, 55.310],
+  ["M7", 67.080, 61.310],
+  ["M7", 67.080, 67.310],
+  ["M7", 64.360, 55.310],
+  ["M7", 64.360, 61.310],
+  ["M7", 64.360, 67.310],
+  ["M7", 61.640, 55.310],
+  ["M7", 61.640, 61.310],
+  ["M7", 61.640, 67.310],
+  ["M7", 58.920, 55.310],
+  ["M7", 58.920, 61.310],
+  ["M7", 58.920, 67.310],
+  ["M7", 151.400, 55.310],
+  ["M7", 151.400, 61.310],
+  ["M7", 151.400, 67.310],
+  ["M7", 148.680, 55.310],
+  ["M7", 148.680, 61.310],
+  ["M7", 148.680, 67.310],
+  ["M7", 145.960, 55.310],
+  ["M7", 145.960, 61.310],
+  ["M7", 145.960, 67.310],
+  ["M7", 143.240, 55.310],
+  ["M7", 143.240, 61.310],
+  ["M7", 143.240, 67.310],
+  ["M7", 140.520, 55.310],
+  ["M7", 140.520, 61.310],
+  ["M7", 140.520, 67.310],
+  ["M7", 233.000, 55.310],
+  ["M7", 233.000, 61.310],
+  ["M7", 233.000, 67.310],
+  ["M7", 230.280, 55.310],
+  ["M7", 230.280, 61.310],
+  ["M7", 230.280, 67.310],
+  ["M7", 227.560, 55.310],
+  ["M7", 227.560, 61.310],
+  ["M7", 227.560, 67.310],
+  ["M7", 224.840, 55.310],
+  ["M7", 224.840, 61.310],
+  ["M7", 224.840, 67.310],
+  ["M7", 222.120, 55.310],
+  ["M7", 222.120, 61.310],
+  ["M7", 222.120, 67.310],
+  ["M7", 219.400, 55.310],
+  ["M7", 219.400, 61.310],
+  ["M7", 219.400, 67.310],
+  ["M7", 311.880, 55.310],
+  ["M7", 311.880, 61.310],
+  ["M7", 311.880, 67.310],
+  ["M7", 309.160, 55.310],
+  ["M7", 309.160, 61.310],
+  ["M7", 309.160, 67.310],
+  ["M7", 306.440, 55.310],
+  ["M7", 306.440, 61.310],
+  ["M7", 306.440, 67.310],
+  ["M7", 303.720, 55.310],
+  ["M7", 303.720, 61.310],
+  ["M7", 303.720, 67.310],
+  ["M7", 301.000, 55.310],
+  ["M7", 301.000, 61.310],
+  ["M7", 301.000, 67.310],
+  ["M7", 298.280, 55.310],
+  ["M7", 298.280, 61.310],
+  ["M7", 298.280, 67.310],
+  ["M7", 393.480, 55.310],
+  ["M7", 393.480, 61.310],
+  ["M7", 393.480, 67.310],
+  ["M7", 390.760, 55.310],
+  ["M7", 390.760, 61.310],
+  ["M7", 390.760, 67.310],
+  ["M7", 388.040, 55.310],
+  ["M7", 388.040, 61.310],
+  ["M7", 388.040, 67.310],
+  ["M7", 385.320, 55.310],
+  ["M7", 385.320, 61.310],
+  ["M7", 385.320, 67.310],
+  ["M7", 382.600, 55.310],
+  ["M7", 382.600, 61.310],
+  ["M7", 382.600, 67.310],
+  ["M7", 379.880, 55.310],
+  ["M7", 379.880, 61.310],
+  ["M7", 379.880, 67.310]
 ]
 sources.VSS = [
   ["M7", 73.880, 15.310],
   ["M7", 73.880, 21.310],
   ["M7", 73.880, 27.310],
+  ["M7", 71.160, 15.310],
+  ["M7", 71.160, 21.310],
+  ["M7", 71.160, 27.310],
   ["M7", 68.440, 15.310],
   ["M7", 68.440, 21.310],
   ["M7", 68.440, 27.310],
+  ["M7", 65.720, 15.310],
+  ["M7", 65.720, 21.310],
+  ["M7", 65.720, 27.310],
   ["M7", 63.000, 15.310],
   ["M7", 63.000, 21.310],
   ["M7", 63.000, 27.310],
+  ["M7", 60.280, 15.310],
+  ["M7", 60.280, 21.310],
+  ["M7", 60.280, 27.310],
+  ["M7", 152.760, 15.310],
+  ["M7", 152.760, 21.310],
+  ["M7", 152.760, 27.310],
   ["M7", 150.040, 15.310],
   ["M7", 150.040, 21.310],
   ["M7", 150.040, 27.310],
+  ["M7", 147.320, 15.310],
+  ["M7", 147.320, 21.310],
+  ["M7", 147.320, 27.310],
   ["M7", 144.600, 15.310],
   ["M7", 144.600, 21.310],
   ["M7", 144.600, 27.310],
+  ["M7", 141.880, 15.310],
+  ["M7", 141.880, 21.310],
+  ["M7", 141.880, 27.310],
   ["M7", 139.160, 15.310],
   ["M7", 139.160, 21.310],
   ["M7", 139.160, 27.310],
   ["M7", 231.640, 15.310],
   ["M7", 231.640, 21.310],
   ["M7", 231.640, 27.310],
+  ["M7", 228.920, 15.310],
+  ["M7", 228.920, 21.310],
+  ["M7", 228.920, 27.310],
   ["M7", 226.200, 15.310],
   ["M7", 226.200, 21.310],
   ["M7", 226.200, 27.310],
+  ["M7", 223.480, 15.310],
+  ["M7", 223.480, 21.310],
+  ["M7", 223.480, 27.310],
   ["M7", 220.760, 15.310],
   ["M7", 220.760, 21.310],
   ["M7", 220.760, 27.310],
+  ["M7", 218.040, 15.310],
+  ["M7", 218.040, 21.310],
+  ["M7", 218.040, 27.310],
   ["M7", 313.240, 15.310],
   ["M7", 313.240, 21.310],
   ["M7", 313.240, 27.310],
+  ["M7", 310.520, 15.310],
+  ["M7", 310.520, 21.310],
+  ["M7", 310.520, 27.310],
   ["M7", 307.800, 15.310],
   ["M7", 307.800, 21.310],
   ["M7", 307.800, 27.310],
+  ["M7", 305.080, 15.310],
+  ["M7", 305.080, 21.310],
+  ["M7", 305.080, 27.310],
   ["M7", 302.360, 15.310],
   ["M7", 302.360, 21.310],
   ["M7", 302.360, 27.310],
-  ["M7", 394.840, 15.310],
-  ["M7", 394.840, 21.310],
-  ["M7", 394.840, 27.310],
+  ["M7", 299.640, 15.310],
+  ["M7", 299.640, 21.310],
+  ["M7", 299.640, 27.310],
+  ["M7", 392.120, 15.310],
+  ["M7", 392.120, 21.310],
+  ["M7", 392.120, 27.310],
   ["M7", 389.400, 15.310],
   ["M7", 389.400, 21.310],
   ["M7", 389.400, 27.310],
+  ["M7", 386.680, 15.310],
+  ["M7", 386.680, 21.310],
+  ["M7", 386.680, 27.310],
   ["M7", 383.960, 15.310],
   ["M7", 383.960, 21.310],
   ["M7", 383.960, 27.310],
+  ["M7", 381.240, 15.310],
+  ["M7", 381.240, 21.310],
+  ["M7", 381.240, 27.310],
+  ["M7", 378.520, 15.310],
+  ["M7", 378.520, 21.310],
+  ["M7", 378.520, 27.310],
+  ["M7", 33.080, 55.310],
+  ["M7", 33.080, 61.310],
+  ["M7", 33.080, 67.310],
   ["M7", 30.360, 55.310],
   ["M7", 30.360, 61.310],
   ["M7", 30.360, 67.310],
+  ["M7", 27.640, 55.310],
+  ["M7", 27.640, 61.310],
+  ["M7", 27.640, 67.310],
   ["M7", 24.920, 55.310],
   ["M7", 24.920, 61.310],
   ["M7", 24.920, 67.310],
+  ["M7", 22.200, 55.310],
+  ["M7", 22.200, 61.310],
+  ["M7", 22.200, 67.310],
   ["M7", 19.480, 55.310],
   ["M7", 19.480, 61.310],
   ["M7", 19.480, 67.310],
   ["M7", 111.960, 55.310],
   ["M7", 111.960, 61.310],
   ["M7", 111.960, 67.310],
+  ["M7", 109.240, 55.310],
+  ["M7", 109.240, 61.310],
+  ["M7", 109.240, 67.310],
   ["M7", 106.520, 55.310],
   ["M7", 106.520, 61.310],
   ["M7", 106.520, 67.310],
+  ["M7", 103.800, 55.310],
+  ["M7", 103.800, 61.310],
+  ["M7", 103.800, 67.310],
   ["M7", 101.080, 55.310],
   ["M7", 101.080, 61.310],
   ["M7", 101.080, 67.310],
+  ["M7", 98.360, 55.310],
+  ["M7", 98.360, 61.310],
+  ["M7", 98.360, 67.310],
   ["M7", 193.560, 55.310],
   ["M7", 193.560, 61.310],
   ["M7", 193.560, 67.310],
+  ["M7", 190.840, 55.310],
+  ["M7", 190.840, 61.310],
+  ["M7", 190.840, 67.310],
   ["M7", 188.120, 55.310],
   ["M7", 188.120, 61.310],
   ["M7", 188.120, 67.310],
+  ["M7", 185.400, 55.310],
+  ["M7", 185.400, 61.310],
+  ["M7", 185.400, 67.310],
   ["M7", 182.680, 55.310],
   ["M7", 182.680, 61.310],
   ["M7", 182.680, 67.310],
+  ["M7", 179.960, 55.310],
+  ["M7", 179.960, 61.310],
+  ["M7", 179.960, 67.310],
+  ["M7", 272.440, 55.310],
+  ["M7", 272.440, 61.310],
+  ["M7", 272.440, 67.310],
   ["M7", 269.720, 55.310],
   ["M7", 269.720, 61.310],
   ["M7", 269.720, 67.310],
+  ["M7", 267.000, 55.310],
+  ["M7", 267.000, 61.310],
+  ["M7", 267.000, 67.310],
   ["M7", 264.280, 55.310],
   ["M7", 264.280, 61.310],
   ["M7", 264.280, 67.310],
+  ["M7", 261.560, 55.310],
+  ["M7", 261.560, 61.310],
+  ["M7", 261.560, 67.310],
+  ["M7", 258.840, 55.310],
+  ["M7", 258.840, 61.310],
+  ["M7", 258.840, 67.310],
   ["M7", 351.320, 55.310],
   ["M7", 351.320, 61.310],
   ["M7", 351.320, 67.310],
+  ["M7", 348.600, 55.310],
+  ["M7", 348.600, 61.310],
+  ["M7", 348.600, 67.310],
   ["M7", 345.880, 55.310],
   ["M7", 345.880, 61.310],
   ["M7", 345.880, 67.310],
+  ["M7", 343.160, 55.310],
+  ["M7", 343.160, 61.310],
+  ["M7", 343.160, 67.310],
   ["M7", 340.440, 55.310],
   ["M7", 340.440, 61.310],
   ["M7", 340.440, 67.310]
