@@ -212,6 +212,8 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 }
 utl::info FLW 47 "inserted $added delay buffers"
 detailed_placement
+repair_test_nets {estimate_parasitics -placement}
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \

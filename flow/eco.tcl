@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
-repair_design
+repair_test_nets {}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
 hold_repair $::env(ECO_HOLD_MARGIN_PS)

@@ -7,18 +7,8 @@ open_stage $results/6_stitch.odb
 # trees of limited fanout.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
-# repair_design skips a net that case analysis holds constant, which would
-# leave scan_en as one net from its port buffer to every scan flop and clock
-# gate. The case analysis is lifted while the nets are built and the
-# constraints are then read again. Neither net carries a timed path in the
-# mode that holds it constant.
-foreach port {scan_en test_mode} {
-    unset_case_analysis [get_ports $port]
-}
-estimate_parasitics -placement
-repair_design
+repair_test_nets {estimate_parasitics -placement}
 detailed_placement
-read_constraints
 estimate_parasitics -placement
 set widest ""
 set widest_loads 0

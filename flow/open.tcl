@@ -75,6 +75,20 @@ proc require_constrained {stage} {
     }
 }
 
+# repair_design skips a net that case analysis holds constant, which would
+# leave scan_en and test_mode unbuffered, and after the tree the gate clones
+# load the scan enable nets with their SE pins. The case analysis is lifted
+# while the nets are built and the constraints are then read again. Neither
+# net carries a timed path in the mode that holds it constant.
+proc repair_test_nets {parasitics} {
+    foreach port {scan_en test_mode} {
+        unset_case_analysis [get_ports $port]
+    }
+    {*}$parasitics
+    repair_design
+    read_constraints
+}
+
 # Hold repair at the fast corner. The kit's hold buffers (HB1xp67 to
 # HB4xp67) fall under the platform's bar on fractional drives, which is
 # there for routing density. One of them does the work of several plain
