@@ -75,7 +75,9 @@ Findings of the first review
      - ``make check-skew`` (``scripts/clock_skew.tcl``) on the tree of
        cts-03 and on the routed and extracted database of route-01, recorded
        in ``runs/review_runs.rst``; cts-01 measured 126.5 ps at SS with the
-       stock tree
+       stock tree. The stock builder gave the clock gates a trunk of their
+       own, so the tree is now built by ``flow/cts.tcl`` as the plan has it
+       (cts-04: 40 to 44 ps at SS on placement estimates)
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
@@ -107,7 +109,10 @@ Findings of the first review
      - placed timing at SS, with the S1 and S5 paths in the run record
        place-02 (+31.6 ps and +269.7 ps with ideal clocks), and on the final
        extraction of route-01 by ``make macro-paths``, recorded in
-       ``runs/review_runs.rst``
+       ``runs/review_runs.rst``. The S1 miss there (-4.4 ps, 868.7 ps of
+       logic) led to an RTL change: every arbiter input is a flop and the
+       picks are one-hot terms, giving +227.6 ps on S1 and +308.5 ps on S5
+       at placement with ideal clocks (specification, RTL freeze)
    * - DR-12
      - low
      - Two fills to one full set in consecutive cycles read the same

@@ -83,35 +83,60 @@ global_route -end_incremental -congestion_report_file $results/reports/congestio
 # With nothing changed the routed wires stand as they are.
 if {[llength $changed]} {
     # The router can stop with DRT-1231 on a pin of a cell that the round did
-    # not touch, whose access a new neighbour took. That cell's nets lose their
-    # wires too, and the route runs again.
+    # not touch, whose access a new neighbour took, and it can leave shorts
+    # and spacing faults against wires that it does not rip up. The nets of
+    # such a cell, or the nets that a fault names, lose their wires too, and
+    # the route runs again.
     set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+    set report $results/reports/eco_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         utl::redirectStringBegin
         set failed [catch {
-            detailed_route -output_drc $results/reports/eco_drc.rpt \
-                -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+            detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
         } message]
         set log [utl::redirectStringEnd]
         puts -nonewline $log
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
-            utl::error FLW 72 "detailed route of the ECO failed: $message"
-        }
-        foreach {match pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 73 "no instance for pin $pin"
+        set names {}
+        if {$failed} {
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+            if {![llength $pins]} {
+                utl::error FLW 72 "detailed route of the ECO failed: $message"
             }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+            foreach {match pin} $pins {
+                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+                if {$inst eq "NULL"} {
+                    utl::error FLW 73 "no instance for pin $pin"
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        lappend names [[$iterm getNet] getName]
+                    }
                 }
             }
-            utl::info FLW 74 "route attempt $attempt: $pin had no access point, its cell's nets are routed again"
+        } else {
+            set channel [open $report r]
+            set faults [regexp -all -inline {violation type: [^\n]*\n\s*srcs: ([^\n]*)} [read $channel]]
+            close $channel
+            if {![llength $faults]} break
+            foreach {match sources} $faults {
+                foreach source [split [string trim $sources] { }] {
+                    if {[string match net:* $source]} {
+                        lappend names [string range $source 4 end]
+                    }
+                }
+            }
         }
+        if {$attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
+            utl::error FLW 75 "the ECO route still fails after $attempt attempts, see $report"
+        }
+        set cleared 0
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        utl::info FLW 74 "route attempt $attempt left faults, $cleared nets are routed again"
     }
 }
 check_antennas -report_file $results/reports/eco_antennas.txt
