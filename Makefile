@@ -180,13 +180,13 @@ $(RESULTS)/final.gds: $(call hashed,scripts/stream_gds.py $(RESULTS)/final.def $
 	  -rd cells="$(CELL_GDS)" -rd top=$(DESIGN_NAME) -rd out=$@,13_gds)
 
 picture: $(RESULTS)/7_placed.png
-$(RESULTS)/7_placed.png: $(call hashed,scripts/layout_picture.py $(RESULTS)/7_placed.def $(KIT)/asap7.lyt)
-	$(call run,klayout -zz -r scripts/layout_picture.py -rd layout=$(RESULTS)/7_placed.def \
+$(RESULTS)/7_placed.png: $(call hashed,scripts/unit_picture.py $(RESULTS)/7_placed.def $(KIT)/asap7.lyt)
+	$(call run,klayout -zz -r scripts/unit_picture.py -rd layout=$(RESULTS)/7_placed.def \
 	  -rd lyt=$(KIT)/asap7.lyt -rd out=$@,picture)
 
 final-picture: $(RESULTS)/final.png
-$(RESULTS)/final.png: $(call hashed,scripts/route_picture.py $(RESULTS)/final.def $(KIT)/asap7.lyt)
-	$(call run,klayout -zz -r scripts/route_picture.py -rd layout=$(RESULTS)/final.def \
+$(RESULTS)/final.png: $(call hashed,scripts/unit_picture.py $(RESULTS)/final.def $(KIT)/asap7.lyt)
+	$(call run,klayout -zz -r scripts/unit_picture.py -rd layout=$(RESULTS)/final.def \
 	  -rd lyt=$(KIT)/asap7.lyt -rd out=$@,final_picture)
 
 # Floorplan and scan targets, on the placed design

@@ -97,6 +97,52 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 77,361
      - 9,976.9
      - ``route_01.rst``
+   * - place-04
+     - f2913f1
+     - placed (frozen RTL, density 0.50)
+     - +3.0
+     - 0
+     - +10.5
+     - not routed
+     - not routed
+     - 59,048
+     - 8,464.3
+     - ``place_04_density.rst``
+   * - cts-04
+     - f2913f1
+     - own clock tree on place-04, balanced and repaired
+     - +2.0
+     - 0
+     - +1.2
+     - not routed
+     - not routed
+     - 63,365
+     - not read
+     - ``cts_04_own_tree.rst``
+   * - route-02
+     - 2704598
+     - cts-04 routed, ECO, filled, GDS
+     - -57.1
+     - -0.40
+     - +3.0
+     - 0 (global route)
+     - 0 (detailed route)
+     - 63,794
+     - 9,266.7
+     - ``route_02.rst``
+   * - route-03
+     - 316b57e
+     - changed RTL from an empty build folder, global route
+     - -76.7
+     - -6.89
+     - -1.9
+     - 0 (global route)
+     - not routed
+     - 64,949
+     - not read
+     - ``route_03.rst``
+
+The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
 Sign-off runs are recorded apart: signoff-01, the whole run on route-01, and
 signoff-02, the rerun of the checks that the final-stage fixes touched, are

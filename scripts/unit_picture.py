@@ -1,4 +1,4 @@
-# Picture of a placed or routed DEF with the registers coloured by unit, the
+# Picture of a placed or routed DEF: the registers coloured by unit, the
 # macros, and the M6 and M7 straps
 # klayout -zz -r scripts/unit_picture.py -rd layout=X.def -rd lyt=build/kit/asap7.lyt -rd out=X.png
 
@@ -53,12 +53,14 @@ for instance in top.each_inst():
             counts[index] += 1
             break
     canvas.shapes(target).insert(box)
+# Straps are the M6 and M7 shapes at least 0.25 um wide; signal wires there
+# are far narrower.
 for info in (pya.LayerInfo(60, 0), pya.LayerInfo(70, 0)):
     index = source.find_layer(info)
     if index is not None:
         for shape in top.shapes(index).each():
             box = shape.bbox()
-            if box.width() > 400 or box.height() > 400:
+            if min(box.width(), box.height()) >= 250:
                 canvas.shapes(straps).insert(box)
 canvas.shapes(outline).insert(top.bbox())
 
