@@ -95,12 +95,6 @@ to = ["reg_reset.first_stage_reg", "reg_reset.second_stage_reg",
 modes = ["func"]
 reason = "the register reset asserts at once and is released through a two-flop reset_sync on clk_reg, and through a second one on clk for the core side"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "the scan protocol holds both resets inactive (high) through the whole shift, which the shift constraints state by case analysis; test_mode bypasses the reset synchronizers so that the tester drives the resets straight from the pins between loads"
-
 # Package feed points (make sources): bumps on a 40 um grid in two rows,
 # VDD and VSS in a checkerboard, each 16 um pad fed on the M7 straps under it
 [power]
