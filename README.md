@@ -10,60 +10,84 @@ granule-transition purges. The block is built in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) on metal layers M1 to M7 only, with twelve SRAM macros, as one
 flat level.
 
-![Routed layout, run route-01](runs/route_01.png)
+![Routed layout of route-02: registers by unit, macros, M6 and M7 straps](runs/route_02.png)
 
-The design is not signed off. The whole flow runs from RTL to a routed,
-filled database and GDS on M1 to M7, and the full `signoff run` has run in
-both modes at SS, TT and FF (run signoff-01, whose figures are in
-`runs/signoff.csv`); every item that it or our own checks find open is
-listed in `signoff/pending`. No ECO round has run on the routed database
-yet.
+The design is not signed off. No run of the current scripts and RTL has yet
+gone from an empty build folder through `make signoff`; the figures below
+name the runs that gave them, and every open item is listed in
+`signoff/pending`.
 
-## RTL freeze
+## RTL freeze and the changes since
 
-The RTL is frozen as it stands since commit cdece66, the last that changed
-it. `WALK_DEPTH` is 8. The scan netlist (every flop counted as its SDFH scan
-twin) has 8,232.5 um2 of cells beside 7,724.6 um2 of macros, and the 5:1 outline at a starting utilization
-of 50% gives a die of 411.912 x 82.620 um and a core of 407.592 x 78.300 um,
-now fixed as `FLOOR_DIE`. The specification's section RTL freeze gives the
-rule for later changes and the two reasons for a change that stand at
-freeze: the S1 broadcast's setup miss and a register write lost across a
-core reset.
+The RTL was frozen at commit cdece66 with `WALK_DEPTH` 8 and the outline
+fixed as `FLOOR_DIE` (die 411.912 x 82.620 um, core 407.592 x 78.300 um).
+Two changes have been made since, each for a reason that stood at freeze,
+and the specification's section RTL freeze gives both with their figures.
+The register bridge no longer loses a write that a core reset cuts (the
+bench's sweep of 16 points now passes at all of them), and the S1 and S5
+enables come from registered state in fewer levels (+227.6 ps on S1 and
++308.5 ps on S5 at placement with ideal clocks, from +36.2 ps and
++228.5 ps). The outline is unchanged: the scan netlist now starts at 50.0%
+of the core.
 
 ## Targets and results
 
-Flow figures come from run route-01 (`runs/route_01.rst`), the flow from an
-empty build folder with the scripts and settings of commit 1a82936, and the
-sign-off figures from the whole run signoff-01 on it and the run signoff-02
-of the checks that the last final-stage fix touched (`runs/signoff_01.rst`).
-Bench figures come from `signoff run --only bench,mutants,coverage` on this
-commit's RTL and bench.
+Three runs give the figures. route-01 is the first full pass (commit
+1a82936, frozen RTL, the stock clock tree). route-02 is a side run of the
+frozen RTL with the placement density and clock tree of commit f2913f1,
+taken through detailed route, an ECO round, the final stage and a partial
+sign-off run (`runs/route_02.rst`). route-03 is the changed RTL from an
+empty build folder (`make gds`) with the flow of commit 316b57e and the M7
+pitch of a38147c, which had reached detailed route when this commit landed
+(`runs/route_03.rst`). The fixes made after those runs (scan enable nets
+rebuilt after the tree, the ECO route's retries) have not run through a
+sign-off run. Bench figures come from `signoff run --only
+bench,mutants,coverage` on this commit.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -25.3 ps, 66 endpoints, TNS -0.54 ns (func); S1 into the TLB macros -4.4 ps | signoff-02, `make macro-paths` |
-| hold at every corner | >= 0 | -19.5 ps at FF (121 endpoints), -5.1 ps at SS; removal -97.6 ps at SS in shift (rst_n to the reset synchronizers) | signoff-02 |
-| core clock skew, macro clock pins included | <= 80 ps | 110.2 ps at SS, 106.3 ps at FF | `make check-skew`, route-01 |
-| clock insertion at SS | about 300 ps | 496.8 to 607.0 ps | `make check-skew`, route-01 |
-| slew at SS | Liberty's and 320 ps | 62 pins over, worst 412.1 ps | signoff-02 |
-| clock slew | 60 ps | 257.7 ps at TT, 723 of 11,038 clock pins over | signoff-01 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -60.4 ps, 8 endpoints, TNS -0.40 ns (func), from `inv_req_valid` to the purge queue through a 202 ps hold cell; route-03 -76.7 ps after global route, before routing and ECO | route-02 sign-off; route-03 |
+| S1 and S5 into the macros | setup >= 0 | +227.6 ps and +308.5 ps at placement, ideal clocks (changed RTL) | placed run of the S1 change |
+| hold at every corner, both modes | >= 0 | pass (removal in shift no longer timed: resets held high through shift) | route-02 sign-off |
+| core clock skew, macro clock pins included | <= 80 ps | 45.7 ps at SS, 40.6 ps at FF after routing; 40.3 and 41.4 ps on estimates in route-03 | `check-skew` on route-02; route-03 cts |
+| clock insertion at SS | about 300 ps | 384.9 to 430.6 ps | `check-skew` on route-02 |
+| slew at SS | Liberty's and 320 ps | 1,800 pins over, all SE pins of cloned clock gates (2.1 ns); the flow now rebuilds those nets after the tree | route-02 sign-off |
+| clock slew | 60 ps | 42.3 ps at TT, 0 of 11,038 clock pins over; clock port skew 18.9 ps at SS against 50 | route-02 sign-off |
 | hit lookups per cycle, both ports | >= 0.99 | 1.0 | bench, `workload` |
 | lookup latency, hitting both caches | <= 8 cycles | 8 | bench, `latency` |
-| SLVT share of cells | <= 28% | 1.04% | `make check-slvt`, route-01 |
-| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die, 4.99:1, 50.0% (fixed at RTL freeze) | `make check-floorplan`, route-01 |
-| standard cells | about 48,000 placed | 58,336 placed, 77,361 routed, at `WALK_DEPTH` 8, the lowest allowed | route-01 |
-| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-01 |
-| pin edges, macro order, scan chains, layers | as the plan | pass | `make check-floorplan`, route-01 |
-| scan chains | eight, shift through every chain | pass, 3,193 cycles | `make scan-shift`, route-01 |
-| control outputs after reset | never unknown | pass, 2,000 cycles | `make four-state` |
-| global route | no overflow | 0 | route-01 |
-| detailed route on M1 to M7 | no violation | 0 (router and sign-off's checker), no open or short | route-01, signoff-02 |
-| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck sampled | signoff-02 |
-| LVS (metal traced to the cell pins) | clean | pass | signoff-02 |
-| static IR drop per rail | <= 3% | VSS 3.44% (24.1 mV at 176.6, 30.2 um), VDD within; 70.0 mW, of which 50.7 mW macros (estimate) | signoff-02 |
-| GDS without M8, M9, V7, V8 | no shape | pass | `make check-gds-layers`, route-01 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants` on this bench |
-| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches, in CI | `make test` |
+| SLVT share of cells | <= 28% | 0.49% at placement | route-03 |
+| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan` on route-03 |
+| standard cells | about 48,000 placed (the statement's estimate) | see below | |
+| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-03 |
+| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan` on route-03 |
+| global route | no overflow | 0 | route-02, route-03 |
+| detailed route on M1 to M7 | no violation | 0, and 0 after the ECO round | route-02 |
+| LVS, routing | clean | pass | route-02 sign-off |
+| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck sampled | route-02 sign-off |
+| static IR drop per rail | <= 3% | VSS 2.42% (16.9 mV at a GPC tag macro pin, 170.1, 41.1 um), VDD 2.31%, at 72.8 mW (macros a Liberty estimate); with M7 straps every 5.44 um, where the flow now draws them every 2.72 um | route-02 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (2 proved equivalent), 20 of 20 | `make test` checks on this commit |
+| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | `make test` checks on this commit |
+
+Cells, with the statement's estimate, the plan corrected at trial synthesis,
+and what the runs measured:
+
+| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured |
+|---|---|---|---|
+| synthesized | | 57,096 | 57,965 (changed RTL) |
+| placed | about 48,000 | about 58,300 | 59,704 (route-03) |
+| added after placement: clock, delay, hold and repair buffers | | kept low | 5,245 up to global route in route-03 (1,338 delay and 1,705 hold buffers among them); route-01 added 19,025 to its final stage |
+
+## What is open
+
+Everything that fails stands in `signoff/pending` with its figure and
+cause: the setup misses after routing (one path family through a slow hold
+cell in route-02, and paths across the strip in route-03 before its ECO
+round, where the placer put the units far from their bands), the slew of
+the cloned gates' scan enable pins, which the flow now rebuilds, and the
+clock insertion of about 385 to 430 ps against the plan's 300 ps. A whole
+`make signoff` from an empty build folder on one commit has not run yet, so
+the checks of the changed RTL's netlists (equivalence, gate-level bench,
+scan shift, four-state run) stand on route-01's and on the bench alone.
 
 ## Layout of the repository
 
@@ -89,12 +113,14 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 |---|---|
 | `make test` | the test command: `signoff run` of the lock, design, bench, mutant and coverage checks |
 | `make placed` | stack script, synthesis, floorplan, scan swap, power grid, placement, scan stitch, legalization and repair, into `build/smiltene_tlb/` |
-| `make tree`, `make cts` | the clock tree with flat gated branches and the macro clock pins on the leaf level, then leaf balancing and timing repair |
+| `make tree`, `make cts` | our own clock tree (trunk, arms, regions, branches, leaves, cloned clock gates), then leaf balancing and timing repair |
 | `make groute`, `make droute` | global route with repair, then detailed route on M2 to M7 (M1 for pin access) |
+| `make eco` | one round of slew, setup and hold repair on the routed database, on its own extraction, with incremental routing |
 | `make final`, `make gds` | fill, extraction, final netlist and database, then the GDS with the reduced layer map |
 | `make` | everything above, with the placed and routed pictures |
-| `make signoff` | the full `signoff run` on the final database and GDS |
+| `make signoff` | the full `signoff run` on the final database and GDS, then every own check; it fails if any of them failed |
 | `make own-checks` | the project's own checks on the final database: floorplan, SLVT share, core skew, GDS layers, scan shift, four-state run |
+| `make hold-classes` | hold buffers of a database by the pins that they end on (a report) |
 | `make macro-paths` | the S1 and S5 paths into the macros on the final extraction (a report) |
 | `make handoff` | the hand-off views (`doc/integration.rst`) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
@@ -105,12 +131,14 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make picture`, `make final-picture` | the placed and the routed layout pictures |
 
 Each stage saves a database and runs again only when the content of one of
-its inputs or settings changes. `.ci/run` runs `make test` and then
-`make ci-flow` on a clean checkout, which took 1,974 s on the last landed
-commit; `make test` alone took 4.5 minutes on a clean checkout of 88d02b8.
-The flow after placement is not in CI: from an empty build folder, `make gds`
-takes about 4.4 hours (global route with its repair about 1.9 of them, detailed route 1.2) with eight threads, and `make signoff` about
-50 minutes with `-j 12`.
+its inputs or settings changes. `.ci/run` starts `make test` and
+`make ci-flow` side by side on a clean checkout; the last landed CI run took
+2,026 s with the two in sequence. From an empty build folder, with eight
+threads and other runs beside it, run route-03 took 4 minutes for synthesis,
+18 for global placement, 8 for legalization and repair, 25 for the clock
+tree and its repair, and 41 for global route with its repair; detailed route
+of the probe route-02 took 65. `make signoff` took about 50 minutes with
+`-j 12` on route-01.
 
 ## Technology change
 
