@@ -225,8 +225,10 @@ own-checks: $(RESULTS)/final.odb $(RESULTS)/final.gds
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# Its own output folder, since CI runs it beside make test and a run empties
+# its folder first
 early: $(RESULTS)/7_placed.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/7_placed.odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/7_placed.odb --out build/signoff_early
 
 clean:
 	rm -rf $(RESULTS) $(KIT)
