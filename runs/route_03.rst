@@ -4,8 +4,10 @@ route-03: the changed RTL from an empty build folder
 route-03 is ``make gds picture final-picture`` from an empty build folder on
 commit 316b57e (the S1 and bridge changes, the own clock tree, placement at
 0.50) with the M7 pitch of a38147c, at eight threads beside two side runs.
-It had reached detailed route when this commit landed; the figures below are
-from its reports up to global route.
+Detailed route was stopped in its fourth round, after about 70 minutes, to
+free the machine for the CI run of this commit (29,211, 6,382 and 5,814
+violations after the first three rounds), so the figures below are from its
+reports up to global route.
 
 ==========================  ========  =================================================
 stage                       time      result
@@ -36,5 +38,5 @@ north-east and feed the compare in way 0's channel at the west end, and the
 protection check at the centre feeds the response queues, which the placer
 put north-west rather than under the lookup pins over the centre
 (place-04). The routed extraction and the ECO round decide how much of this
-remains; they had not run when this commit landed. Placement that holds the
+remains; they did not run. Placement that holds the
 units to their bands is the open cause.

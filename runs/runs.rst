@@ -132,7 +132,7 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - ``route_02.rst``
    * - route-03
      - 316b57e
-     - changed RTL from an empty build folder, global route
+     - changed RTL from an empty build folder, global route (stopped in detailed route)
      - -76.7
      - -6.89
      - -1.9

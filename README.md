@@ -38,8 +38,7 @@ frozen RTL with the placement density and clock tree of commit f2913f1,
 taken through detailed route, an ECO round, the final stage and a partial
 sign-off run (`runs/route_02.rst`). route-03 is the changed RTL from an
 empty build folder (`make gds`) with the flow of commit 316b57e and the M7
-pitch of a38147c, which had reached detailed route when this commit landed
-(`runs/route_03.rst`). The fixes made after those runs (scan enable nets
+pitch of a38147c, stopped in detailed route (`runs/route_03.rst`). The fixes made after those runs (scan enable nets
 rebuilt after the tree, the ECO route's retries) have not run through a
 sign-off run. Bench figures come from `signoff run --only
 bench,mutants,coverage` on this commit.
