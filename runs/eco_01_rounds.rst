@@ -48,6 +48,12 @@ slew violations            91            50            1,928         1,858
 route faults after         0             160           0             0
 =========================  ============  ============  ============  ============
 
+Trial C ran the committed stage, which rebuilds the scan enable nets with
+the case analysis lifted, on the same routed probe (4 threads, 70 minutes):
+191 cells changed, 353 nets routed again, 0 violations after the route, and
+the slew violations fell from 1,928 to 112 on the stage's own figures. Its
+database has not been through the final stage or sign-off.
+
 The after figures use the routed extraction for old nets and the placement
 estimate for new ones; the final stage extracts again. The 1,928 slew
 violations of trial B are the SE pins of the clone gates (2.2 ns): the
