@@ -64,6 +64,9 @@ bench,mutants,coverage` on this commit.
 | LVS, routing | clean | pass | route-02 sign-off |
 | DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck sampled | route-02 sign-off |
 | static IR drop per rail | <= 3% | VSS 2.42% (16.9 mV at a GPC tag macro pin, 170.1, 41.1 um), VDD 2.31%, at 72.8 mW (macros a Liberty estimate); with M7 straps every 5.44 um, where the flow now draws them every 2.72 um | route-02 sign-off |
+| GDS without M8, M9, V7, V8 | no shape | pass on route-01; not rerun since | `make check-gds-layers` |
+| scan chains | eight, shift through every chain | pass on route-01 (3,193 cycles); not rerun on the changed RTL | `make scan-shift` |
+| control outputs after reset | never unknown | pass on route-01's netlist; not rerun on the changed RTL | `make four-state` |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (2 proved equivalent), 20 of 20 | `make test` checks on this commit |
 | RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | `make test` checks on this commit |
 
@@ -81,7 +84,8 @@ and what the runs measured:
 Everything that fails stands in `signoff/pending` with its figure and
 cause: the setup misses after routing (one path family through a slow hold
 cell in route-02, and paths across the strip in route-03 before its ECO
-round, where the placer put the units far from their bands), the slew of
+round, where the placer put the units far from their bands, which is
+itself open), the slew of
 the cloned gates' scan enable pins, which the flow now rebuilds, and the
 clock insertion of about 385 to 430 ps against the plan's 300 ps. A whole
 `make signoff` from an empty build folder on one commit has not run yet, so
