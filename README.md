@@ -135,8 +135,10 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
-`make ci-flow` side by side on a clean checkout; the last landed CI run took
-2,026 s with the two in sequence. From an empty build folder, with eight
+`make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
+HOME it passed in 21.4 minutes on an otherwise idle machine (global
+placement 10.4 of them), and the placed database equalled route-03's (setup
++2.0 ps, hold +9.8 ps, 59,704 cells). From an empty build folder, with eight
 threads and other runs beside it, run route-03 took 4 minutes for synthesis,
 18 for global placement, 8 for legalization and repair, 25 for the clock
 tree and its repair, and 41 for global route with its repair; detailed route
