@@ -98,6 +98,17 @@ export SCAN_REGISTER_CLOCK := clk_reg
 export ROUTING_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 
+# Estimated signal wires, resistance in kohm/um and capacitance in fF/um
+#
+# With the kit's values (0.0323 and 0.1733) the 400 worst endpoints of
+# route-03 read 75 ps better (median) on placement estimates than on global
+# route parasitics of the same netlist, because long nets run on M2 and M3
+# with their vias and detours. So placement, tree and ECO repair worked on
+# slack that routing then took away. At 1.2 and 1.15 times the kit's values
+# the median gap is 11 ps, and global route is itself a little pessimistic
+# against extraction.
+export SIGNAL_WIRE_RC := 0.03878 0.19932
+
 # Placement
 export PORT_BUFFER := BUFx2_ASAP7_75t_$(firstword $(SYNTH_VT))
 # At 0.62 the placer packed the logic into blobs north-west, in the channels
@@ -141,6 +152,12 @@ export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_TRUNK_DISTANCE := 120
 export CTS_MACRO_SINKS := 12
 export CTS_HOLD_MARGIN_PS := 5
+
+# Setup slack that a hold buffer must leave on its path at the tree and
+# global route. In route-02 a 202 ps HB4xp67 sat on an input path that
+# failed setup by 60 ps once routed.
+# The ECO round works on extracted wires and keeps no margin.
+export HOLD_SETUP_MARGIN_PS := 10
 
 # Leaf groups whose mean SS arrival lies more than the tolerance below the
 # target, the spread below the latest group, get a chain of delay buffers of

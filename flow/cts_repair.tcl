@@ -218,7 +218,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(SETUP_REPAIR_MOVES)
-hold_repair $::env(CTS_HOLD_MARGIN_PS)
+hold_repair $::env(CTS_HOLD_MARGIN_PS) $::env(HOLD_SETUP_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,7 +27,7 @@ repair_design
 # placement, so the moves have a cap of their own.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
-hold_repair $::env(ROUTE_HOLD_MARGIN_PS)
+hold_repair $::env(ROUTE_HOLD_MARGIN_PS) $::env(HOLD_SETUP_MARGIN_PS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt

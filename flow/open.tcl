@@ -40,6 +40,8 @@ proc open_stage {input} {
     }
     read_constraints
     source $::env(LAYER_RC)
+    lassign $::env(SIGNAL_WIRE_RC) resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
     set_dont_use $::env(DONT_USE)
 }
 
@@ -92,11 +94,12 @@ proc repair_test_nets {parasitics} {
 # Hold repair at the fast corner. The kit's hold buffers (HB1xp67 to
 # HB4xp67) fall under the platform's bar on fractional drives, which is
 # there for routing density. One of them does the work of several plain
-# buffers, so they are freed for hold repair alone.
-proc hold_repair {margin} {
+# buffers, so they are freed for hold repair alone. Before extraction a hold
+# buffer must leave its path some setup slack, since routing can still take it.
+proc hold_repair {margin {setup_margin 0}} {
     set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $margin -verbose
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
     set_dont_use $hold_cells
 }
 
