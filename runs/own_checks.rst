@@ -58,6 +58,18 @@ GDS with no cell                       ``FAIL build/own_checks/empty.gds has no 
 ``--map`` of a missing file            ``FAIL cannot read the layer map /nonexistent.lyt: ...``
 =====================================  ==================================================
 
+The script was later rewritten so that it also lists every metal and via
+layer that holds a shape, for the hand-off report, and fails on V9 too. It
+now counts a shape once in each cell that the top uses, not once per
+placement. On a GDS with one M1 and one M8 box in its top cell it gave, with
+exit status 1::
+
+   /tmp/bad_m8.gds: smiltene_tlb and 0 cells under it have shapes on M1 M8
+   FAIL 1 shapes on M8, above M7
+
+and with the reduced map it still stops with ``FAIL the layer map
+build/kit/asap7.lyt has no M8, M9, V7, V8``.
+
 Four-state run
 --------------
 
