@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(ROUTE_THREADS)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+# Routed extraction, over a placement estimate
+#
+# The resizer drops the parasitics of every net that a move touches and
+# estimates it again from its own source. With SPEF alone it has none and
+# falls back to wire-load models (EST-0027), so a resized driver looked as if
+# it drove no wire. The placement estimate underneath gives such nets the
+# calibrated wire, and the SPEF read after it holds every other net.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $results/10_route.spef
 }

@@ -16,6 +16,26 @@ require_supplies final
 
 set block [ord::get_db_block]
 
+# Names that the netlist and SPEF readers refuse
+#
+# Yosys stops on a cell and a wire of one name, and the SPEF reader did not
+# find the cells whose names end in an index (STA-1648), so their nets had
+# no parasitics. Both reached sign-off once (route-04).
+set net_names [dict create]
+foreach net [$block getNets] {
+    dict set net_names [$net getName] 1
+}
+set refused {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $net_names $name] || [regexp {\[[0-9]+\]$} $name]} {
+        lappend refused $name
+    }
+}
+if {[llength $refused]} {
+    utl::error FLW 80 "[llength $refused] cell names that netlist or SPEF readers refuse, first: [lindex $refused 0]"
+}
+
 # Hand-off database, DEF and netlist
 #
 # extract_parasitics drops the detailed router's patches (the min-area and

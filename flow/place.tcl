@@ -12,7 +12,9 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 # buffer_ports leaves out the inputs under case analysis (scan_en and
 # test_mode), so those get their buffer by hand. Clock ports get theirs from
 # the clock tree. The names lose the bus brackets, because a SPEF reader
-# takes a trailing index on a net name for a bus bit (STA-1650).
+# takes a trailing index on a net name for a bus bit (STA-1650). The buffer
+# and its net get different names, since insert_buffer numbers both alike
+# and Verilog readers refuse a cell and a wire of one name.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -28,8 +30,9 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 0} continue
     set first [[[lindex $loads 0] getInst] getMaster]
     if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
-    set name input_[string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name input_$name \
+        -net_name ${name}_buffered
 }
 global_connect
 

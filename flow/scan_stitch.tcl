@@ -9,7 +9,9 @@ set chain_count $::env(SCAN_CHAINS)
 set register_chain $::env(SCAN_REGISTER_CHAIN)
 
 # The net on the core side of a port's buffer. A scan input that drove
-# nothing before stitching gets its port buffer here.
+# nothing before stitching gets its port buffer here, named without the bus
+# brackets, as at placement: the SPEF reader did not find the buffers named
+# input_scan_in[N] (STA-1648), and their nets had no parasitics (route-04).
 proc inner_net {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -25,9 +27,10 @@ proc inner_net {port} {
         if {[$output getNet] ne "NULL"} { return [$output getNet] }
     }
     if {[llength $loads]} { return $net }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] input_$port]
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] input_$name]
     [$buffer findITerm A] connect $net
-    set inner [odb::dbNet_create $block ${port}_buffered]
+    set inner [odb::dbNet_create $block ${name}_buffered]
     [$buffer findITerm Y] connect $inner
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     $buffer setLocation [$box xMin] [$box yMin]
