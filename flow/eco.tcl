@@ -7,14 +7,13 @@ read_constraints
 set_thread_count $::env(ROUTE_THREADS)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
-# Routed extraction, over a placement estimate
+# Routed extraction
 #
-# The resizer drops the parasitics of every net that a move touches and
-# estimates it again from its own source. With SPEF alone it has none and
-# falls back to wire-load models (EST-0027), so a resized driver looked as if
-# it drove no wire. The placement estimate underneath gives such nets the
-# calibrated wire, and the SPEF read after it holds every other net.
-estimate_parasitics -placement
+# The resizer estimates every net that a move touches again, and with SPEF
+# as its only source it takes wire-load models for them (EST-0027). A
+# placement estimate underneath was tried (eco-02) and left setup at -85.9
+# ps after the final extraction against -16.7 ps without it: its repair
+# stalled at -44 ps on a clock-gate enable that only the estimate made slow.
 foreach corner {slow fast} {
     read_spef -corner $corner $results/10_route.spef
 }
