@@ -2,157 +2,218 @@ Smiltene-TLB integration notes
 ==============================
 
 Smiltene-TLB is handed to chip integration as a hard block, ``smiltene_tlb``,
-with its twelve SRAM macros in one row inside the outline. Its ports and
-registers are specified in the interface specification, and its floorplan,
-clocks and port budgets in the specification. These notes describe the views
-that we hand over and what each of them leaves out.
+one flat level of 411.912 x 82.620 um with its twelve SRAM macros in one row
+inside the outline. It uses the metal layers M1 to M7 and nothing above. The
+figures in these notes come from the release run (route-04, commit 6b82192,
+``runs/route_04.rst``). The block is not signed off, and the README lists what is open.
 
-Hand-off views
---------------
+Pins
+----
 
-``make handoff`` collects the views in ``build/smiltene_tlb/handoff/``. Every
-view comes from the final database after fill and extraction, so ``make
-handoff`` runs the flow and the ``gds`` target first if their outputs are out
-of date.
+Every signal pin lies on the outline, on M4 on the west edge and on M5 on
+the north and south edges. The east edge has none.
 
-=======================  ============================================  ==============
-File                     Made from                                     Corner or mode
-=======================  ============================================  ==============
-``smiltene_tlb.gds``     copy of the streamed layout (``make gds``)    layout
-``smiltene_tlb.v``       copy of the final netlist                     none
-``smiltene_tlb.spef``    copy of the final extraction                  one RC corner
-``smiltene_tlb.sdc``     copy of ``constraints/smiltene_tlb.sdc``      func and shift
-``smiltene_tlb.lef``     ``write_abstract_lef`` on the final database  none
-``smiltene_tlb_ss.lib``  ``write_timing_model``, SS views only         SS, func
-``smiltene_tlb_ff.lib``  ``write_timing_model``, FF views only         FF, func
-=======================  ============================================  ==============
+=======  =====  ==========================================================  ====
+edge     layer  ports                                                       pins
+=======  =====  ==========================================================  ====
+north    M5     ``itlb_*`` and ``dtlb_*``, over the centre (140 um span)    266
+south    M5     ``ptw_*``, ``gpt_*`` and ``inv_*``, over the centre         346
+                (180 um span)
+west     M4     ``clk`` (at mid-height), ``clk_reg``, ``rst_n``,            97
+                ``rst_reg_n``, ``test_mode``, ``scan_*`` and ``reg_*``
+=======  =====  ==========================================================  ====
 
-The layout contains the standard cells as streamed from the kit's GDS and the
-block's own wiring on M1 to M7. The SRAM macros stay empty cells, because the
-kit has no layout for them. ``make check-gds-layers`` checks that no shape lies
-on M8, M9, V7 or V8.
+The ports, their timing relations and the behaviour at each port are given
+in the interface specification.
 
-The netlist is flat and has no supply ports. It contains every placed
-instance, so the tap, fill and decap cells are in it too.
-
-The SPEF is a single extraction with the flow's RC rules, which describe one
-process corner. We read the same file for the SS and the FF corner, so the
-models differ only in the cell views.
-
-Constraints
------------
-
-One SDC file covers both modes. It picks the mode from the Tcl variable
-``MODE``, then from the environment variables ``MODE`` and ``SIGNOFF_MODE``,
-and uses ``func`` when none is set. Clocks are ideal unless ``clock_tree_built`` is set to 1, which
-is what the block's own runs after the clock tree do. To read shift mode on
-the routed block, for example::
-
-    set MODE shift
-    set clock_tree_built 1
-    read_sdc smiltene_tlb.sdc
-
-The port budgets are counted from the mean clock arrival at the block's
-registers, which the file takes from the sign-off tool's SDC helpers
-(``at_mean_arrival``). The file therefore reads only where that tool is
-installed, and only with the block's netlist and SPEF loaded. A top level that
-uses the timing models does not need it.
-
-Abstract
---------
-
-The abstract is a ``CLASS BLOCK`` macro whose size is the die of the final
-database. The signal pins are the port shapes on the outline, M4 on the west
-edge and M5 on the north and south edges. VDD and VSS are the M7 straps of the
-power grid, where the package bumps land.
-
-Every layer from M1 to M7 is written as one obstruction over the whole block
-(``-bloat_occupied_layers``). The block's routing and power grid use all of
-these layers everywhere, the reduced stack has no layer above M7, and the
-SPEF and the models assume that no foreign wire runs over the block. A top
-router must therefore go around the block. An abstract with the real shapes
-would leave gaps between the block's wires, and a top wire routed through them
-would add coupling that the hand-off timing does not contain.
-
-Timing models
--------------
-
-Each model is written in an OpenROAD session of its own that loads only that
-corner's cell views. With both corners loaded, ``write_timing_model`` gives
-the FF model the SS clock arrival, so its clock-to-output arcs come out close
-to the SS ones and would hide hold violations at the top. Use the SS model for
-setup and the FF model for hold.
-
-The models are made in the functional mode, with propagated clocks on the
-final clock tree and the final SPEF. They contain:
-
-* setup and hold arcs from every timed input to ``clk`` or ``clk_reg``,
-* clock-to-output arcs to every timed output, indexed by the output load,
-* the minimum and maximum insertion delay of each clock pin.
-
-The block has no combinational path from an input to an output. The
-resets have setup arcs only, because their hold is false in the SDC.
-
-The SDC gives every input a BUFx2 driver. The models leave it off ``clk`` and
-``clk_reg``, because ``write_timing_model`` would count that buffer into every
-arc from a clock pin, and the top puts its own clock driver in front of the
-pin. OpenSTA has no command that removes a driving cell, so the script drops
-the clock ports from ``set_driving_cell`` while it reads the SDC. The data
-inputs keep the BUFx2 driver, and the setup and hold values assume its slew.
-
-The models leave out:
-
-* shift mode. ``scan_en`` and ``test_mode`` are held low, as in functional
-  use, so these two ports have no arcs,
-* ports without a timing path, which are inputs that nothing reads (such as
-  ``reg_addr[1:0]``) and outputs that are constant,
-* the SDC's timing derates. ``write_timing_model`` does not apply them, so the
-  top level must derate the block as it derates its own cells,
-* supply pins. VDD and VSS appear as plain pins without arcs.
-
-The SRAM macros have a typical Liberty view only, which is used at both
-corners. Paths through a macro are therefore estimates at SS and FF alike.
-
-Checks
+Clocks
 ------
 
-After writing the abstract, the ``handoff`` target checks the views against
-the hand-off netlist and fails if any check fails. The report is
-``build/smiltene_tlb/reports/handoff.txt``. The checks are:
+``clk`` (1.0 GHz) clocks everything except the register bridge, which runs
+on ``clk_reg`` (200 MHz). The two clocks are asynchronous to each other. Each
+has its own tree inside the block, and the top needs only to bring the clock
+to the pin.
 
-* the abstract's size is the die, and the twelve macros lie inside it,
-* every netlist port has an abstract pin of the same direction with a shape
-  on the outline, and there is no other signal pin,
-* VDD and VSS are pins of the right use, and every routing layer is
-  obstructed,
-* both models read back into OpenROAD with a cell ``smiltene_tlb`` whose pins
-  match the netlist ports,
-* every port has an arc in both models, unless nothing reads it or it is
-  constant in the functional mode,
-* at the smallest load, every output's FF clock-to-output is below 90% of its
-  SS value.
+===========================================  ========  ========  ========
+figure                                       SS        TT        FF
+===========================================  ========  ========  ========
+``clk`` insertion, pin to register (mean)    388.5 ps  305.5 ps  258.5 ps
+``clk`` skew, macro clock pins included      79.4 ps             65.9 ps
+===========================================  ========  ========  ========
 
-The layout, netlist, SPEF and SDC are copied as they are and not checked here.
-The layout's layers are checked by ``make check-gds-layers``.
+Insertion is the mean arrival at the registers. At SS the registers are
+clocked 367.3 to 446.7 ps after the pin. ``clk_reg`` arrives 77.2 ps after
+its pin at SS, within 1.0 ps at every port register. The clock slew at
+every clock pin is at most 34.9 ps at TT. The timing models carry the
+insertion in their arcs, and the top must balance its own tree to the pin
+only.
 
-Status
+Port budgets
+------------
+
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF.
+Input and output delays are counted from the mean clock arrival at the
+block's registers, not from the pin, so the budgets hold whatever the
+insertion delay is. A top that times the block by its models gets the
+insertion in the clock-to-output and setup arcs.
+
+==========================  ===========  =============  =============  =====
+ports                       clock        input max      output max     min
+==========================  ===========  =============  =============  =====
+``itlb_*``, ``dtlb_*``      ``clk``      400 ps         450 ps         0
+``ptw_*``, ``gpt_*``        ``clk``      500 ps         500 ps         0
+``inv_*``                   ``clk``      550 ps         500 ps         0
+``reg_*``                   ``clk_reg``  2,000 ps       2,000 ps       0
+``scan_in``, ``scan_out``   own clock    40% of period  40% of period  0
+==========================  ===========  =============  =============  =====
+
+In route-04 every input and output path met its budget at SS, TT and FF in
+both modes. The tightest was ``gpt_req_addr[21]`` with 70.8 ps of output
+setup slack at SS and 49.6 ps of output hold slack at FF. The port
+registers of ``clk`` lie within 48.9 ps of the mean arrival at SS (limit 50
+ps over 866 registers), so a top that counts from the mean loses at most
+that much. The resets have no budget. They are timed against one core
+period into their synchronizers, and their hold is false.
+
+Resets
 ------
 
-``make handoff`` ran on the final database and SPEF of route-01 with no
-failure. Its report:
+Both resets are asynchronous, active low and synchronized inside the block,
+so the top may assert and release them at any time.
 
-::
+* ``rst_n`` alone clears both caches, the outstanding table, the purge queue,
+  the response queues and the registers, and abandons walk, descriptor and
+  purge transactions in flight. The walker, the descriptor source and the
+  invalidation source must share it. Ready outputs rise again at most 8
+  cycles after it is released. A register request waits for the core.
+* ``rst_reg_n`` alone clears the register port's handshake and leaves lookups
+  running.
 
-    abstract build/smiltene_tlb/handoff/smiltene_tlb.lef: 411.912 by 82.62 um
-    abstract pins: 709 signal, 2 supply
-    obstructed routing layers: M1 M2 M3 M4 M5 M6 M7
-    untimed port scan_en: constant 0
-    untimed port gpt_req_id[4]: constant 0
-    untimed port reg_addr[1]: no load
-    clock-to-output at the smallest load: SS 156.1 to 1017.6 ps, FF 85.4 to 677.0 ps, FF below 90% of SS on 284 of 288 outputs
+In test mode (``test_mode`` high) both resets bypass their synchronizers.
+
+Scan
+----
+
+There are eight chains of SDFH scan flops, stitched by location. Chains 0 to
+6 shift on ``clk`` and chain 7 on ``clk_reg``, at up to 100 MHz. Each chain
+inverts between flops, so a chain of odd length returns its data inverted.
+
+========  ===========  =================================  =====
+chain     clock        ports                              flops
+========  ===========  =================================  =====
+0 to 5    ``clk``      ``scan_in[i]``, ``scan_out[i]``    1,568
+6         ``clk``      ``scan_in[6]``, ``scan_out[6]``    1,569
+7         ``clk_reg``  ``scan_in[7]``, ``scan_out[7]``    78
+========  ===========  =================================  =====
+
+``scan_en`` selects shift. ``test_mode`` must be 1 for the whole test, and
+both resets must be high (inactive) during every shift. A reset may be
+applied between loads, with ``scan_en`` low and the clocks stopped. The shift
+mode's constraints hold the resets high by case analysis, so no reset path
+is timed in that mode. In functional use ``scan_en`` and ``test_mode`` must
+be tied low.
+
+Power
+-----
+
+VDD and VSS reach the block only through its M7 straps. The package bumps
+are meant to land on a 40 um grid in two rows, VDD and VSS in a
+checkerboard, and each 16 um pad feeds the M7 straps under it. These feed
+points are the supply pins of the abstract and the sources of the block's
+IR analysis (``signoff/smiltene_tlb.toml``, ``power.sources``). A top grid
+that feeds the straps elsewhere must redo the analysis.
+
+The block's own static drop is in the table, from the sign-off run on the
+release database with the fixed names (route-04c). It is counted against
+the 3% of each rail that the chip allows, so the package and the chip's
+grid keep the rest.
+
+=====  ===============  ==============================  ===================
+rail   drop             worst place                     left of the 3%
+=====  ===============  ==============================  ===================
+VDD    12.6 mV, 1.79%   a clock delay buffer, 176.6,    1.21% (8.5 mV)
+                        61.3 um
+VSS    13.4 mV, 1.92%   a macro clock buffer, 146.8,    1.08% (7.6 mV)
+                        62.1 um
+=====  ===============  ==============================  ===================
+
+The analysis rests on 72.8 mW, the power of the bench's sustained
+workload at TT with the SRAMs counted as their Liberty gives them plus
+1.5 mW for each 256x64 and 0.9 mW for each 256x32 macro, so it is an
+estimate.
+
+Layers
+------
+
+The block draws on M1 to M7 and V0 to V6 only, with nothing on V7, M8, V8,
+M9 or V9. The abstract obstructs M1 to M7 over the whole die, so no top wire
+may cross the block: its timing and extraction assume no foreign wire above
+it. The SRAM macros are empty cells in the GDS, because the kit ships no
+layout for them, and must be replaced by the memory views of the product.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/smiltene_tlb/handoff/`` from
+the final database of the run, after fill and extraction. Every OpenROAD
+session loads one corner at a time.
+
+================================  =====================================  ==============================
+file                              written from                           command
+================================  =====================================  ==============================
+``smiltene_tlb.gds``              the streamed layout (``final.gds``)    copy
+``smiltene_tlb.lef``              the final database                     ``write_abstract_lef``, then
+                                                                         the supply ports are set to
+                                                                         the feed points
+``smiltene_tlb_ss.lib``,          the final database, the SPEF and the   ``write_timing_model``, one
+``_tt.lib``, ``_ff.lib``          func constraints without driving       session each
+                                  cells, that corner's cell views
+``smiltene_tlb.v``                the final database                     ``write_verilog`` without taps,
+                                                                         fill and decaps
+``smiltene_tlb_physical.v``       the final database                     ``write_verilog`` of every cell
+``smiltene_tlb.spef``             the final extraction (``final.spef``)  copy
+``smiltene_tlb_func.sdc``,        the committed SDC read in that mode    ``write_sdc``
+``_shift.sdc``                    on the final database
+================================  =====================================  ==============================
+
+The kit has one set of extraction rules, so the one SPEF serves every corner.
+The models leave out each port's driving cell, because
+``write_timing_model`` would count it into every arc and the top has its own
+drivers there. They are written in the functional mode, so ``scan_en`` and
+``test_mode`` have no arcs, and they carry none of the SDC's derates, which
+the top applies as it does to its own cells. The SRAM macros have a typical
+view only, which is read at every corner, so paths through a macro are
+estimates at SS and FF.
+
+The written SDC files stand alone. They hold plain values in place of the
+mode switch and the sign-off helpers of the committed file, and each
+input and output delay names the register clock pin whose arrival is the
+reference. A flat top must prefix that pin with the block's instance name.
+
+After writing the abstract, the target checks every view against the
+database and fails if any check fails (``build/smiltene_tlb/reports/handoff.txt``):
+the layout's layers, the two netlists' ports and cells, the abstract's size,
+pins and feed points, the three models' pins, arcs and operating conditions,
+and each SDC read back on the netlist.
+
+``make handoff`` ran on route-04 in 10 minutes and every check passed. From
+its report::
+
+    layout pass no shape on V7 (75), M8 (80), V8 (85), M9 (90), V9 (95)
+    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 65739 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 174123 instances
+    supply pin VSS: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
+    supply pin VDD: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
+    routing layers obstructed over the die: M1 M2 M3 M4 M5 M6 M7
+    ss model build/smiltene_tlb/handoff/smiltene_tlb_ss.lib: process, voltage, temperature 1 0.63 100; 709 signal pins, arcs min clock tree path 2, max clock tree path 2, Reg Clk to Q 284, hold 413, setup 417
+    clock-to-output at the smallest load: SS 175.8 to 764.5 ps, TT 124.8 to 593.2 ps, FF 95.8 to 490.0 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
+    func constraints check_setup: clean
+    shift constraints check_setup: Warning: There are 7639 unconstrained endpoints.
     0 failures
 
-The block is not signed off (see the README), so these views describe a
-block that still misses setup by 25.3 ps and hold by 19.5 ps inside, and
-whose clock arrives 497 to 607 ps after the pin at SS. The clock-to-output
-figures include that insertion.
+The netlists of route-04 still carry the cell and the wire named
+``input_scan_en682`` (and ``input_test_mode683``), which OpenSTA and
+OpenROAD read but Yosys and Verilator refuse. The flow names them apart
+since commit 12b927b. In shift mode OpenSTA passes no clock through a clock
+gate whose test enable is held at 1, so the registers behind the gates show
+as unconstrained in that session. Sign-off times them.

@@ -669,7 +669,7 @@ the register port, clocks, resets and scan ports on the west edge, with
 
 The power grid has M1 and M2 rails along the rows, M5 straps every 5.4 um
 running north to south over cells and macros (crossing the macros' M4 supply
-bars), M6 straps every 5.4 um east to west, and M7 straps every 5.44 um north
+bars), M6 straps every 5.4 um east to west, and M7 straps every 2.72 um north
 to south. The package bumps land on M7 on a 40 um grid, VDD and VSS in a
 checkerboard, in two rows, and are given to sign-off as feed points.
 
@@ -687,7 +687,9 @@ The M7 straps were at first every 5.44 um. On route-01 the worst VSS drop was
 rows. Along the path of least drop from that cell to its bump, M7 took 12 mV,
 the M1 and M2 rails about 11 mV, M5 2 mV and the vias the rest. Signals used
 1.2% of M7, and the deck allows an M7 strap no wider than 0.64 um (M7.W.2), so
-the pitch was halved.
+the pitch was halved. On the release database (route-04c) the worst drop is 13.4 mV
+(1.92%) on VSS and 12.6 mV (1.79%) on VDD, both near the middle of the
+strip between the bump rows.
 
 Clocking
 --------

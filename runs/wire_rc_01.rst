@@ -48,4 +48,17 @@ The same commit makes hold repair at the tree and at global route leave 10
 ps of setup slack on each path that it buffers (``HOLD_SETUP_MARGIN_PS``). The
 ECO round, which works on extracted wires, keeps none.
 
-route-04 is the first run with both changes.
+route-04 is the first run with both changes. Its repair at placement ended
+at -3.3 ps on the new estimate (route-03: +2.0 ps on the old), its global
+route began at -93.4 ps with 590 failing endpoints (route-03: -120.9 ps and
+1,277), and sign-off read -1.3 ps after the ECO round.
+
+==========================================  ===========  ===========
+figure                                      route-03     route-04
+==========================================  ===========  ===========
+setup after placement repair (estimate)     +2.0 ps      -3.3 ps
+setup at the start of global-route repair   -120.9 ps    -93.4 ps
+failing endpoints there                     1,277        590
+setup after global route                    -76.7 ps     -69.8 ps
+setup at sign-off                           not reached  -1.3 ps
+==========================================  ===========  ===========

@@ -10,12 +10,22 @@ granule-transition purges. The block is built in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) on metal layers M1 to M7 only, with twelve SRAM macros, as one
 flat level.
 
-![Routed layout of route-02: registers by unit, macros, M6 and M7 straps](runs/route_02.png)
+![Routed layout of route-04: registers by unit, macros, M6 and M7 straps](runs/route_04.png)
 
-The design is not signed off. No run of the current scripts and RTL has yet
-gone from an empty build folder through `make signoff`; the figures below
-name the runs that gave them, and every open item is listed in
-`signoff/pending`.
+Release 1.0 is the run route-04 (`runs/route_04.rst`): `make signoff` on a
+clean checkout of commit 6b82192 with an empty build folder, then
+`make handoff` from commit a665645, which changed only the hand-off scripts,
+the GDS layer check and run records. **The design is not signed off.** The
+release run's verdict was `SIGNOFF FAIL`: setup misses by 1.3 ps on three
+endpoints, two pins miss the slew limit by 11 ps, and two naming faults of
+the flow kept Yosys from reading the final netlist and left 18 nets
+without parasitics, so the checks that read the netlist (RTL against
+netlist, structure, crossings, equivalence, gate-level bench, power, IR
+drop) and the scan shift simulation did not run. The flow has been fixed
+since (commit 12b927b). A copy of the release database with only those
+names changed, as the fixed flow gives them (route-04c, a side run), passed
+every one of those checks; its figures are marked in the table below. Every
+open item stands in `signoff/pending`.
 
 ## RTL freeze and the changes since
 
@@ -25,72 +35,61 @@ Two changes have been made since, each for a reason that stood at freeze,
 and the specification's section RTL freeze gives both with their figures.
 The register bridge no longer loses a write that a core reset cuts (the
 bench's sweep of 16 points now passes at all of them), and the S1 and S5
-enables come from registered state in fewer levels (+227.6 ps on S1 and
-+308.5 ps on S5 at placement with ideal clocks, from +36.2 ps and
-+228.5 ps). The outline is unchanged: the scan netlist now starts at 50.0%
-of the core.
+enables come from registered state in fewer levels. The outline is
+unchanged: the scan netlist starts at 50.0% of the core.
 
 ## Targets and results
 
-Three runs give the figures. route-01 is the first full pass (commit
-1a82936, frozen RTL, the stock clock tree). route-02 is a side run of the
-frozen RTL with the placement density and clock tree of commit f2913f1,
-taken through detailed route, an ECO round, the final stage and a partial
-sign-off run (`runs/route_02.rst`). route-03 is the changed RTL from an
-empty build folder (`make gds`) with the flow of commit 316b57e and the M7
-pitch of a38147c, stopped in detailed route (`runs/route_03.rst`). The fixes made after those runs (scan enable nets
-rebuilt after the tree, the ECO route's retries) have not run through a
-sign-off run. Bench figures come from `signoff run --only
-bench,mutants,coverage` on this commit.
+Figures come from route-04's sign-off run and own checks unless marked
+route-04c. Bench figures come from the same run.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -60.4 ps, 8 endpoints, TNS -0.40 ns (func), from `inv_req_valid` to the purge queue through a 202 ps hold cell; route-03 -76.7 ps after global route, before routing and ECO | route-02 sign-off; route-03 |
-| S1 and S5 into the macros | setup >= 0 | +227.6 ps and +308.5 ps at placement, ideal clocks (changed RTL) | placed run of the S1 change |
-| hold at every corner, both modes | >= 0 | pass (removal in shift no longer timed: resets held high through shift) | route-02 sign-off |
-| core clock skew, macro clock pins included | <= 80 ps | 45.7 ps at SS, 40.6 ps at FF after routing; 40.3 and 41.4 ps on estimates in route-03 | `check-skew` on route-02; route-03 cts |
-| clock insertion at SS | about 300 ps | 384.9 to 430.6 ps | `check-skew` on route-02 |
-| slew at SS | Liberty's and 320 ps | 1,800 pins over, all SE pins of cloned clock gates (2.1 ns); the flow now rebuilds those nets after the tree | route-02 sign-off |
-| clock slew | 60 ps | 42.3 ps at TT, 0 of 11,038 clock pins over; clock port skew 18.9 ps at SS against 50 | route-02 sign-off |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -1.3 ps, 3 of 24,038 endpoints, TNS -2.9 ps (func), from the S4 record at the east end to the outstanding table's state at the west end; +140.1 ps at TT, +204.6 ps at FF | route-04 |
+| S1 and S5 into the macros | setup >= 0 | S1 +72.5 ps, S5 +265.4 ps on the final extraction | `make macro-paths`, route-04c |
+| hold at every corner, both modes | >= 0 | +2.9 ps at FF, +7.6 ps at TT, +14.0 ps at SS | route-04 |
+| core clock skew, macro clock pins included | <= 80 ps | 79.4 ps at SS, 65.9 ps at FF; sign-off's figure 77.6 ps | `check-skew`, route-04 |
+| clock insertion at SS | about 300 ps | mean 388.5 ps (367.3 to 446.7 ps) | route-04 |
+| clock slew at TT | <= 60 ps | 34.9 ps, 0 of 11,063 clock pins over | route-04 |
+| clock port skew at SS | <= 50 ps | 48.9 ps over 866 port registers | route-04 |
+| slew at SS | Liberty's and 320 ps | 2 pins at 331 ps, loads of one BUFx2 | route-04 |
 | hit lookups per cycle, both ports | >= 0.99 | 1.0 | bench, `workload` |
 | lookup latency, hitting both caches | <= 8 cycles | 8 | bench, `latency` |
-| SLVT share of cells | <= 28% | 0.49% at placement | route-03 |
-| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan` on route-03 |
+| SLVT share of cells | <= 28% | 1.86% | `check-slvt`, route-04 |
+| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan`, route-04 |
 | standard cells | about 48,000 placed (the statement's estimate) | see below | |
-| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-03 |
-| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan` on route-03 |
-| global route | no overflow | 0 | route-02, route-03 |
-| detailed route on M1 to M7 | no violation | 0, and 0 after the ECO round | route-02 |
-| LVS, routing | clean | pass | route-02 sign-off |
-| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck sampled | route-02 sign-off |
-| static IR drop per rail | <= 3% | VSS 2.42% (16.9 mV at a GPC tag macro pin, 170.1, 41.1 um), VDD 2.31%, at 72.8 mW (macros a Liberty estimate); with M7 straps every 5.44 um, where the flow now draws them every 2.72 um | route-02 sign-off |
-| GDS without M8, M9, V7, V8 | no shape | pass on route-01; not rerun since | `make check-gds-layers` |
-| scan chains | eight, shift through every chain | pass on route-01 (3,193 cycles); not rerun on the changed RTL | `make scan-shift` |
-| control outputs after reset | never unknown | pass on route-01's netlist; not rerun on the changed RTL | `make four-state` |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (2 proved equivalent), 20 of 20 | `make test` checks on this commit |
-| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | `make test` checks on this commit |
+| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-04 |
+| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan`, route-04 |
+| global route | no overflow | 0 | route-04 |
+| detailed route on M1 to M7 | no violation | 0, and 0 after the ECO round | route-04 |
+| LVS, routing | clean | pass | route-04 |
+| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck drew | route-04 |
+| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | route-04c |
+| static IR drop per rail | <= 3% | VSS 1.92% (13.4 mV at a macro clock buffer, 146.8, 62.1 um), VDD 1.79% (12.6 mV at 176.6, 61.3 um), at 72.8 mW on the workload (macros by their Liberty and the per-macro figures, an estimate) | route-04c |
+| GDS without M8, M9, V7, V8 | no shape | pass | `check-gds-layers`, route-04 |
+| scan chains | eight, shift through every chain | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 | `make scan-shift`, route-04c |
+| control outputs after reset | never unknown | pass on the synthesized netlist | `make four-state`, route-04 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (survivor 9 equivalent), 20 of 20 | route-04 |
+| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | route-04 |
 
 Cells, with the statement's estimate, the plan corrected at trial synthesis,
 and what the runs measured:
 
-| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured |
+| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured (route-04) |
 |---|---|---|---|
-| synthesized | | 57,096 | 57,965 (changed RTL) |
-| placed | about 48,000 | about 58,300 | 59,704 (route-03) |
-| added after placement: clock, delay, hold and repair buffers | | kept low | 5,245 up to global route in route-03 (1,338 delay and 1,705 hold buffers among them); route-01 added 19,025 to its final stage |
+| synthesized | | 57,096 | 57,474 |
+| placed | about 48,000 | about 58,300 | 60,665 |
+| added after placement: clock, delay, hold and repair buffers | | kept low | 5,062, among them 2,182 hold buffers (1,463 on scan inputs, 724 on data, 1 on a macro) and 807 clock delay buffers |
 
 ## What is open
 
 Everything that fails stands in `signoff/pending` with its figure and
-cause: the setup misses after routing (one path family through a slow hold
-cell in route-02, and paths across the strip in route-03 before its ECO
-round, where the placer put the units far from their bands, which is
-itself open), the slew of
-the cloned gates' scan enable pins, which the flow now rebuilds, and the
-clock insertion of about 385 to 430 ps against the plan's 300 ps. A whole
-`make signoff` from an empty build folder on one commit has not run yet, so
-the checks of the changed RTL's netlists (equivalence, gate-level bench,
-scan shift, four-state run) stand on route-01's and on the bench alone.
+cause: the setup miss of 1.3 ps on one path family across the strip, the
+two slew pins, the clock insertion of about 390 ps against the plan's 300
+ps, and the placement, which does not hold the units to the plan's bands.
+The naming faults that stopped seven checks in the release run are fixed in
+the flow, but no run from an empty build folder has yet shown that fix; the
+side run route-04c shows it on the release database.
 
 ## Layout of the repository
 
@@ -137,13 +136,13 @@ Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
 HOME it passed in 21.4 minutes on an otherwise idle machine (global
-placement 10.4 of them), and the placed database equalled route-03's (setup
-+2.0 ps, hold +9.8 ps, 59,704 cells). From an empty build folder, with eight
-threads and other runs beside it, run route-03 took 4 minutes for synthesis,
-18 for global placement, 8 for legalization and repair, 25 for the clock
-tree and its repair, and 41 for global route with its repair; detailed route
-of the probe route-02 took 65. `make signoff` took about 50 minutes with
-`-j 12` on route-01.
+placement 10.4 of them). From an empty build folder at eight threads, the
+release run route-04 took 2 hours 44 minutes to the GDS: 2 minutes for
+synthesis, 13 for global placement, 6 for stitching, legalization and
+repair, 22 for the clock tree and its repair, 33 for global route with its
+repair, 50 for detailed route, 29 for the ECO round and 6 for the final
+stage and the GDS. `signoff run` then took 41 minutes and `make handoff`
+10.
 
 ## Technology change
 
