@@ -141,6 +141,39 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 64,949
      - not read
      - ``route_03.rst``
+   * - route-04
+     - 6b82192
+     - release run from an empty build folder: GDS, sign-off, hand-off
+     - -1.3
+     - -0.003
+     - +2.9
+     - 0 (global route)
+     - 0 (detailed route and deck)
+     - 65,727
+     - 9,473.7
+     - ``route_04.rst``
+   * - eco-02
+     - 12b927b
+     - route-04's routed database, ECO with a placement estimate under the SPEF, final stage
+     - -85.9 (flow)
+     - -1.15 (flow)
+     - +3.0
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,725
+     - 9,476.3
+     - ``route_04.rst``
+   * - route-04c
+     - ec142cd
+     - route-04's ECO database with the port buffer names of the fixed flow, final stage, sign-off
+     - -1.3
+     - -0.003
+     - +2.9
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 65,727
+     - 9,473.7
+     - ``route_04.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
