@@ -25,7 +25,8 @@ drop) and the scan shift simulation did not run. The flow has been fixed
 since (commit 12b927b). A copy of the release database with only those
 names changed, as the fixed flow gives them (route-04c, a side run), passed
 every one of those checks; its figures are marked in the table below. Every
-open item stands in `signoff/pending`.
+open item stands in `signoff/pending`, so `signoff run --release` was not
+run.
 
 ## RTL freeze and the changes since
 
