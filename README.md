@@ -137,7 +137,8 @@ Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
 HOME it passed in 21.4 minutes on an otherwise idle machine (global
-placement 10.4 of them). From an empty build folder at eight threads, the
+placement 10.4 of them), and on ec142cd, the flow of the fixed names, in
+32.5 minutes with three other runs on the machine. From an empty build folder at eight threads, the
 release run route-04 took 2 hours 44 minutes to the GDS: 2 minutes for
 synthesis, 13 for global placement, 6 for stitching, legalization and
 repair, 22 for the clock tree and its repair, 33 for global route with its
