@@ -10,6 +10,7 @@ smiltene_tlb,exceptions,11
 smiltene_tlb,hold_slack_ns,0.002925
 smiltene_tlb,max_delays_ns,11
 smiltene_tlb,period_ns,1
+smiltene_tlb,power_mw,72.8303
 smiltene_tlb,setup_slack_ns,-0.001269
 smiltene_tlb,synth_cells,57462
 smiltene_tlb,timed_endpoints,48635
