@@ -138,6 +138,24 @@ round was -80.7 ps, and the final extraction gave -85.9 ps (TNS -1.15 ns)
 in the flow's session, against -16.7 ps (TNS -0.15 ns) for the release
 run's round. The change was taken back (commit ec142cd).
 
+ECO trial eco-03
+----------------
+
+eco-03 ran the round again on route-04's routed database with one more
+step after the scan-enable repair, ``repair_design -slew_margin 10
+-cap_margin 10``, then the names of route-04c, the final stage and ``signoff
+run --only slack,electrical`` (``-D results=``). Its own estimate after the
+round was the same as route-04's (+0.4 ps, 23 slew pins against 29), but
+the final extraction gave -6.9 ps (TNS -18.7 ps) in the flow's session
+against -16.7 ps, and sign-off passed setup in every mode and corner::
+
+    setup/func/SS  0.012111 ns, merge.s4[190]_reg/QN to outstanding.state[0][11]_reg/D
+    hold/func/FF   0.002921 ns, merge.s4[96]_reg/QN to outstanding.g_entry[7].stored_descriptor[6]_reg/SI
+
+The two slew pins stayed (329 ps against 320 ps at SS). The step is in the
+flow since this record. It has run only on this database, not from an empty
+build folder, and the other checks were not run on it.
+
 Release database with the fixed names (route-04c)
 -------------------------------------------------
 

@@ -163,6 +163,17 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,725
      - 9,476.3
      - ``route_04.rst``
+   * - eco-03
+     - ec142cd
+     - route-04's routed database, ECO with a 10% slew and capacitance margin, final stage, sign-off of slack and slew
+     - +12.1
+     - 0
+     - +2.9
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,752
+     - 9,475.6
+     - ``route_04.rst``
    * - route-04c
      - ec142cd
      - route-04's ECO database with the port buffer names of the fixed flow, final stage, sign-off
