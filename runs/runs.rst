@@ -193,3 +193,14 @@ signoff-02, the rerun of the checks that the final-stage fixes touched, are
 in ``signoff_01.rst``, and the project's own checks on route-01 in
 ``own_checks_final.rst``. The runs for the design review's findings DR-7,
 DR-8 and DR-11 are in ``review_runs.rst``.
+   * - place-05
+     - a1d6cb6 and a trial script
+     - placed
+     - +1.4
+     - 0
+     - +9.5
+     - not routed
+     - not routed
+     - 60,603
+     - 8,631.2
+     - ``place_05_seeds.rst``
