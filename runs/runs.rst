@@ -185,14 +185,6 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,727
      - 9,473.7
      - ``route_04.rst``
-
-The ECO stage's two trials are in ``eco_01_rounds.rst``.
-
-Sign-off runs are recorded apart: signoff-01, the whole run on route-01, and
-signoff-02, the rerun of the checks that the final-stage fixes touched, are
-in ``signoff_01.rst``, and the project's own checks on route-01 in
-``own_checks_final.rst``. The runs for the design review's findings DR-7,
-DR-8 and DR-11 are in ``review_runs.rst``.
    * - place-05
      - a1d6cb6 and a trial script
      - placed
@@ -204,3 +196,11 @@ DR-8 and DR-11 are in ``review_runs.rst``.
      - 60,603
      - 8,631.2
      - ``place_05_seeds.rst``
+
+The ECO stage's two trials are in ``eco_01_rounds.rst``.
+
+Sign-off runs are recorded apart: signoff-01, the whole run on route-01, and
+signoff-02, the rerun of the checks that the final-stage fixes touched, are
+in ``signoff_01.rst``, and the project's own checks on route-01 in
+``own_checks_final.rst``. The runs for the design review's findings DR-7,
+DR-8 and DR-11 are in ``review_runs.rst``.
