@@ -156,21 +156,32 @@ $(RESULTS)/10_route.odb: $(call hashed,flow/droute.tcl $(STAGE_INPUTS) $(RESULTS
 	$(call run,$(OPENROAD) flow/droute.tcl,10_route)
 	@tail -3 $(LOGS)/10_route.log
 
-# ECO round on the routed database, on its own extraction
-eco: $(RESULTS)/11_eco.odb
+# Two ECO rounds on the routed database, each on its own extraction. The
+# resizer takes wire-load models for the nets that a round touches, so the
+# second round sees the first round's wires as routed.
+eco: $(RESULTS)/12_eco.odb
 $(RESULTS)/10_route.spef: $(call hashed,flow/eco_parasitics.tcl $(STAGE_INPUTS) $(RESULTS)/10_route.odb) \
     $(HASHES)/settings/eco_parasitics.txt
-	$(call run,$(OPENROAD) flow/eco_parasitics.tcl,10_route_parasitics)
+	$(call run,ECO_INPUT=10_route $(OPENROAD) flow/eco_parasitics.tcl,10_route_parasitics)
 
 $(RESULTS)/11_eco.odb: $(call hashed,flow/eco.tcl $(STAGE_INPUTS) $(RESULTS)/10_route.odb $(RESULTS)/10_route.spef) \
     $(HASHES)/settings/eco.txt
-	$(call run,$(OPENROAD) flow/eco.tcl,11_eco)
-	@cat $(RESULTS)/reports/eco.txt
+	$(call run,ECO_INPUT=10_route ECO_OUTPUT=11_eco $(OPENROAD) flow/eco.tcl,11_eco)
+	@cat $(RESULTS)/reports/11_eco.txt
+
+$(RESULTS)/11_eco.spef: $(call hashed,flow/eco_parasitics.tcl $(STAGE_INPUTS) $(RESULTS)/11_eco.odb) \
+    $(HASHES)/settings/eco_parasitics.txt
+	$(call run,ECO_INPUT=11_eco $(OPENROAD) flow/eco_parasitics.tcl,11_eco_parasitics)
+
+$(RESULTS)/12_eco.odb: $(call hashed,flow/eco.tcl $(STAGE_INPUTS) $(RESULTS)/11_eco.odb $(RESULTS)/11_eco.spef) \
+    $(HASHES)/settings/eco.txt
+	$(call run,ECO_INPUT=11_eco ECO_OUTPUT=12_eco $(OPENROAD) flow/eco.tcl,12_eco)
+	@cat $(RESULTS)/reports/12_eco.txt
 
 # Fill, extraction, hand-off netlist and GDS
 final: $(RESULTS)/final.odb
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(call hashed,flow/final.tcl \
-    $(STAGE_INPUTS) $(RESULTS)/11_eco.odb) $(HASHES)/settings/final.txt
+    $(STAGE_INPUTS) $(RESULTS)/12_eco.odb) $(HASHES)/settings/final.txt
 	$(call run,$(OPENROAD) flow/final.tcl,12_final)
 
 gds: $(RESULTS)/final.gds

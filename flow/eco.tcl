@@ -1,7 +1,9 @@
 # ECO on the routed database: slew, capacitance, setup and hold
 
 source flow/open.tcl
-open_stage $results/10_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $results/$input.odb
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(ROUTE_THREADS)
@@ -15,7 +17,7 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 # ps after the final extraction against -16.7 ps without it: its repair
 # stalled at -44 ps on a clock-gate enable that only the estimate made slow.
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/10_route.spef
+    read_spef -corner $corner $results/$input.spef
 }
 
 proc figures {stage} {
@@ -50,6 +52,93 @@ repair_test_nets {}
 # it judges them light. Repaired again with 10% margin, the release database
 # went from -1.3 to +12.1 ps of setup at sign-off (eco-03).
 repair_design -slew_margin 10 -cap_margin 10
+
+# Drivers of routed slew misses
+#
+# A detoured net can carry far more wire than the Steiner tree that the
+# resizer buffers by, so repair_design leaves its slew miss alone (31 fF of
+# wire on one BUFx2 in route-04). We size such a driver up on its routed
+# load, to the smallest cell of its kind and threshold voltage that brings
+# every load of the net under the limit with the same 10% margin.
+proc slew_misses {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -corner slow
+    set log [utl::redirectStringEnd]
+    set misses [dict create]
+    foreach line [split $log \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] match pin limit]} {
+            dict set misses $pin $limit
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 76 "unparsed slew report line: $line"
+        }
+    }
+    return $misses
+}
+
+proc worst_load_slew {net} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc size_slew_drivers {margin} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers [dict create]
+        dict for {pin limit} [slew_misses] {
+            set net [get_nets -of_objects [get_pins $pin]]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} {
+                utl::warn FLW 77 "slew miss at $pin has no single cell driver"
+                continue
+            }
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [list $net $limit]
+        }
+        if {![dict size $drivers]} {
+            return
+        }
+        set resized 0
+        dict for {inst entry} $drivers {
+            lassign $entry net limit
+            set target [expr {$limit * (1.0 - $margin / 100.0)}]
+            set master [get_property [get_cells $inst] ref_name]
+            if {![regexp {^([A-Z0-9]+?)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master match kind vt]} {
+                utl::warn FLW 78 "no larger cell for $inst ($master)"
+                continue
+            }
+            set area [get_property [lindex [get_lib_cells */$master] 0] area]
+            set candidates [dict create]
+            foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+                set name [get_name $cell]
+                if {![regexp "^${kind}x\[0-9\]+f?_ASAP7_75t_$vt\$" $name]} continue
+                set barred 0
+                foreach pattern $::env(DONT_USE) {
+                    if {[string match $pattern $name]} {
+                        set barred 1
+                    }
+                }
+                if {!$barred && [get_property $cell area] > $area} {
+                    dict set candidates $name [get_property $cell area]
+                }
+            }
+            set chosen $master
+            foreach {name size} [lsort -real -stride 2 -index 1 $candidates] {
+                replace_cell $inst $name
+                set chosen $name
+                if {[worst_load_slew $net] <= $target} break
+            }
+            if {$chosen ne $master} {
+                incr resized
+                utl::info FLW 79 [format "%s %s to %s, worst load slew %.1f ps" $inst $master $chosen [worst_load_slew $net]]
+            }
+        }
+        if {!$resized} {
+            return
+        }
+    }
+}
+size_slew_drivers 10
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
     -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
@@ -94,7 +183,7 @@ dict for {name net} $nets {
     }
 }
 utl::info FLW 71 "[llength $changed] cells new, resized or moved; [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $results/reports/congestion_$output.rpt
 
 # With nothing changed the routed wires stand as they are.
 if {[llength $changed]} {
@@ -104,7 +193,7 @@ if {[llength $changed]} {
     # such a cell, or the nets that a fault names, lose their wires too, and
     # the route runs again.
     set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-    set report $results/reports/eco_drc.rpt
+    set report $results/reports/${output}_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         utl::redirectStringBegin
         set failed [catch {
@@ -155,24 +244,24 @@ if {[llength $changed]} {
         utl::info FLW 74 "route attempt $attempt left faults, $cleared nets are routed again"
     }
 }
-check_antennas -report_file $results/reports/eco_antennas.txt
+check_antennas -report_file $results/reports/${output}_antennas.txt
 
 check_placement -verbose
 global_connect
-require_supplies eco
-require_constrained eco
+require_supplies $output
+require_constrained $output
 
 # Figures before the round, on the routed extraction, and after it, with
 # the new nets on the placement estimate. The final stage extracts again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/10_route.spef
+    read_spef -corner $corner $results/$input.spef
 }
 set after [figures after]
-set report [open $results/reports/eco.txt w]
+set report [open $results/reports/$output.txt w]
 dict for {key value} $before {
     puts $report [format "%-24s %10s %10s" $key $value [dict get $after $key]]
 }
 close $report
 
-save_stage $results/11_eco.odb
+save_stage $results/$output.odb
