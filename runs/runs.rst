@@ -196,6 +196,39 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 60,603
      - 8,631.2
      - ``place_05_seeds.rst``
+   * - eco-04
+     - b8e0d95 (slew step)
+     - route-04's routed database, ECO with driver sizing on routed slew misses, final stage, sign-off
+     - -8.8
+     - not read
+     - +2.9
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,752
+     - 9,475.8
+     - ``eco_04_rounds.rst``
+   * - eco-05
+     - trial
+     - as eco-04 with setup repaired to a 20 ps margin, sign-off of slack and slew
+     - -12.2
+     - not read
+     - +2.9
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,753
+     - 9,476.7
+     - ``eco_04_rounds.rst``
+   * - eco-06
+     - b8e0d95
+     - eco-04 and a second ECO round on its extraction, sign-off of slack and slew
+     - +12.1
+     - 0
+     - +2.9
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,754
+     - 9,476.0
+     - ``eco_04_rounds.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
