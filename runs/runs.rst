@@ -200,7 +200,7 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - b8e0d95 (slew step)
      - route-04's routed database, ECO with driver sizing on routed slew misses, final stage, sign-off
      - -8.8
-     - not read
+     - -0.041
      - +2.9
      - 0 (global route)
      - 0 (ECO route)
@@ -211,7 +211,7 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - trial
      - as eco-04 with setup repaired to a 20 ps margin, sign-off of slack and slew
      - -12.2
-     - not read
+     - -0.049
      - +2.9
      - 0 (global route)
      - 0 (ECO route)
