@@ -35,11 +35,20 @@ proc figures {stage} {
 }
 set before [figures before]
 
-# Cells as routed
+# Cells as routed, with the nets on their pins
 set block [ord::get_db_block]
+proc pin_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend names [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $names
+}
 set routed [dict create]
 foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus] \
+        [pin_nets $inst]]
 }
 
 # Repair
@@ -147,11 +156,17 @@ hold_repair $::env(ECO_HOLD_MARGIN_PS)
 # Only new and resized cells move: every other cell is locked while the
 # placer makes room for them.
 set changed {}
+set rewired {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $routed $name] || [lindex [dict get $routed $name] 1] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+        continue
+    }
+    if {[lindex [dict get $routed $name] 3] ne [pin_nets $inst]} {
+        lappend rewired $inst
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -167,14 +182,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Wires of every net whose pins changed or moved are routed again.
+# Wires of every net whose pins changed or moved are routed again. A pin
+# swap, a removed buffer or a moved load leaves a cell as it was but puts
+# other nets on its pins, and the old wires would still end on them (the
+# resizer swapped the inputs of two to four gates in each round of route-05),
+# so the nets that such pins had before are routed again as well.
+set names {}
+foreach inst [concat $changed $rewired] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]} {
+        lappend names {*}[lindex [dict get $routed $name] 3]
+    }
+    lappend names {*}[pin_nets $inst]
+}
+dict for {name entry} $routed {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend names {*}[lindex $entry 3]
+    }
+}
 set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
+foreach name [lsort -unique $names] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
     }
 }
 dict for {name net} $nets {
@@ -182,11 +213,12 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 71 "[llength $changed] cells new, resized or moved; [dict size $nets] nets to route again"
+utl::info FLW 71 "[llength $changed] cells new, resized or moved, [llength $rewired] with other nets on their pins;\
+ [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $results/reports/congestion_$output.rpt
 
 # With nothing changed the routed wires stand as they are.
-if {[llength $changed]} {
+if {[dict size $nets]} {
     # The router can stop with DRT-1231 on a pin of a cell that the round did
     # not touch, whose access a new neighbour took, and it can leave shorts
     # and spacing faults against wires that it does not rip up. The nets of
