@@ -78,8 +78,9 @@ Findings of the first review
        stock tree. The stock builder gave the clock gates a trunk of their
        own, so the tree is now built by ``flow/cts.tcl`` as the plan has it
        (cts-04: 40 to 44 ps at SS on placement estimates). On the final
-       extraction of the release run route-04 it gives 79.4 ps at SS and
-       65.9 ps at FF, against the limit of 80 ps
+       extraction of release 1.0 (route-04) it gave 79.4 ps at SS and
+       65.9 ps at FF, and on release 1.1 (route-05) 56.4 ps at SS and
+       43.6 ps at FF, against the limit of 80 ps
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
@@ -115,8 +116,8 @@ Findings of the first review
        logic) led to an RTL change: every arbiter input is a flop and the
        picks are one-hot terms, giving +227.6 ps on S1 and +308.5 ps on S5
        at placement with ideal clocks (specification, RTL freeze), and
-       +72.5 ps and +265.4 ps on the final extraction of the release run
-       (route-04c in ``runs/route_04.rst``)
+       +79.3 ps and +260.0 ps on the final extraction of release 1.1
+       (route-05 in ``runs/route_05.rst``)
    * - DR-12
      - low
      - Two fills to one full set in consecutive cycles read the same

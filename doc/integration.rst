@@ -4,8 +4,8 @@ Smiltene-TLB integration notes
 Smiltene-TLB is handed to chip integration as a hard block, ``smiltene_tlb``,
 one flat level of 411.912 x 82.620 um with its twelve SRAM macros in one row
 inside the outline. It uses the metal layers M1 to M7 and nothing above. The
-figures in these notes come from the release run (route-04, commit 6b82192,
-``runs/route_04.rst``). The block is not signed off, and the README lists what is open.
+figures in these notes come from the release run (route-05, release 1.1,
+``runs/route_05.rst``). The block is not signed off, and the README lists what is open.
 
 Pins
 ----
@@ -37,14 +37,14 @@ to the pin.
 ===========================================  ========  ========  ========
 figure                                       SS        TT        FF
 ===========================================  ========  ========  ========
-``clk`` insertion, pin to register (mean)    388.5 ps  305.5 ps  258.5 ps
-``clk`` skew, macro clock pins included      79.4 ps             65.9 ps
+``clk`` insertion, pin to register (mean)    396.0 ps  313.4 ps  266.3 ps
+``clk`` skew, macro clock pins included      56.4 ps             43.6 ps
 ===========================================  ========  ========  ========
 
 Insertion is the mean arrival at the registers. At SS the registers are
-clocked 367.3 to 446.7 ps after the pin. ``clk_reg`` arrives 77.2 ps after
-its pin at SS, within 1.0 ps at every port register. The clock slew at
-every clock pin is at most 34.9 ps at TT. The timing models carry the
+clocked 375.4 to 431.8 ps after the pin. ``clk_reg`` arrives 77.0 ps after
+its pin at SS, within 1.1 ps at every port register. The clock slew at
+every clock pin is at most 36.3 ps at TT. The timing models carry the
 insertion in their arcs, and the top must balance its own tree to the pin
 only.
 
@@ -67,12 +67,14 @@ ports                       clock        input max      output max     min
 ``scan_in``, ``scan_out``   own clock    40% of period  40% of period  0
 ==========================  ===========  =============  =============  =====
 
-In route-04 every input and output path met its budget at SS, TT and FF in
-both modes. The tightest was ``gpt_req_addr[21]`` with 70.8 ps of output
-setup slack at SS and 49.6 ps of output hold slack at FF. The port
-registers of ``clk`` lie within 48.9 ps of the mean arrival at SS (limit 50
-ps over 866 registers), so a top that counts from the mean loses at most
-that much. The resets have no budget. They are timed against one core
+In route-05 every input and output path met its budget at SS, TT and FF in
+both modes. The tightest input was ``inv_req_asid[11]`` with 16.9 ps of
+setup slack at SS and ``ptw_rsp_id[3]`` with 3.6 ps of hold slack at FF, and
+the tightest output ``gpt_req_addr[21]`` with 76.5 ps of setup slack at SS
+and ``ptw_req_sec[1]`` with 48.9 ps of hold slack at FF. The port registers
+of ``clk`` lie within 20.7 ps of the mean arrival at SS (limit 50 ps over
+866 registers), so a top that counts from the mean loses at most that
+much. The resets have no budget. They are timed against one core
 period into their synchronizers, and their hold is false.
 
 Resets
@@ -123,17 +125,17 @@ points are the supply pins of the abstract and the sources of the block's
 IR analysis (``signoff/smiltene_tlb.toml``, ``power.sources``). A top grid
 that feeds the straps elsewhere must redo the analysis.
 
-The block's own static drop is in the table, from the sign-off run on the
-release database with the fixed names (route-04c). It is counted against
+The block's own static drop is in the table, from the release run's
+sign-off. It is counted against
 the 3% of each rail that the chip allows, so the package and the chip's
 grid keep the rest.
 
 =====  ===============  ==============================  ===================
 rail   drop             worst place                     left of the 3%
 =====  ===============  ==============================  ===================
-VDD    12.6 mV, 1.79%   a clock delay buffer, 176.6,    1.21% (8.5 mV)
+VDD    12.5 mV, 1.79%   a clock delay buffer, 176.6,    1.21% (8.5 mV)
                         61.3 um
-VSS    13.4 mV, 1.92%   a macro clock buffer, 146.8,    1.08% (7.6 mV)
+VSS    13.4 mV, 1.91%   a macro clock buffer, 146.8,    1.09% (7.6 mV)
                         62.1 um
 =====  ===============  ==============================  ===================
 

@@ -229,6 +229,17 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,754
      - 9,476.0
      - ``eco_04_rounds.rst``
+   * - route-05
+     - a1d6cb6 to droute, f4a1192 from the ECO on
+     - release 1.1: signed-off layout with hand-off views
+     - -2.8
+     - -0.003
+     - +2.2
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds and deck)
+     - 65,605
+     - 9,460.5
+     - ``route_05.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 

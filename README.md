@@ -10,23 +10,18 @@ granule-transition purges. The block is built in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) on metal layers M1 to M7 only, with twelve SRAM macros, as one
 flat level.
 
-![Routed layout of route-04: registers by unit, macros, M6 and M7 straps](runs/route_04.png)
+![Routed layout of route-05: registers by unit, macros, M6 and M7 straps](runs/route_05.png)
 
-Release 1.0 is the run route-04 (`runs/route_04.rst`): `make signoff` on a
-clean checkout of commit 6b82192 with an empty build folder, then
-`make handoff` from commit a665645, which changed only the hand-off scripts,
-the GDS layer check and run records. **The design is not signed off.** The
-release run's verdict was `SIGNOFF FAIL`: setup misses by 1.3 ps on three
-endpoints, two pins miss the slew limit by 11 ps, and two naming faults of
-the flow kept Yosys from reading the final netlist and left 18 nets
-without parasitics, so the checks that read the netlist (RTL against
-netlist, structure, crossings, equivalence, gate-level bench, power, IR
-drop) and the scan shift simulation did not run. The flow has been fixed
-since (commit 12b927b). A copy of the release database with only those
-names changed, as the fixed flow gives them (route-04c, a side run), passed
-every one of those checks; its figures are marked in the table below. Every
-open item stands in `signoff/pending`, so `signoff run --release` was not
-run.
+Release 1.1 is the run route-05 (`runs/route_05.rst`): `make droute` on a
+clean checkout of commit a1d6cb6 with an empty build folder, then
+`make signoff` and `make handoff` on the same build folder from commit
+f4a1192, which changed only the ECO stage, the final stage's input, the
+open items and run records, so no stage before the ECO ran again.
+**The design is not signed off.** The verdict was `SIGNOFF FAIL` with 27
+checks passed and one failed: setup misses by 2.8 ps at SS on two endpoints.
+Every own check passed. The open items stand in `signoff/pending`, so
+`signoff run --release` was not run. Release 1.0 (route-04, commit
+6b82192) is recorded in `runs/route_04.rst`.
 
 ## RTL freeze and the changes since
 
@@ -41,59 +36,59 @@ unchanged: the scan netlist starts at 50.0% of the core.
 
 ## Targets and results
 
-Figures come from route-04's sign-off run and own checks unless marked
-route-04c. Bench figures come from the same run.
+Figures come from route-05's sign-off run and own checks. Bench figures come
+from the same run.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -1.3 ps, 3 of 24,038 endpoints, TNS -2.9 ps (func), from the S4 record at the east end to the outstanding table's state at the west end; +140.1 ps at TT, +204.6 ps at FF. The ECO round with a 10% slew and capacitance margin, now in the flow, gave +12.1 ps on the same routed database | route-04; eco-03 (side run) |
-| S1 and S5 into the macros | setup >= 0 | S1 +72.5 ps, S5 +265.4 ps on the final extraction | `make macro-paths`, route-04c |
-| hold at every corner, both modes | >= 0 | +2.9 ps at FF, +7.6 ps at TT, +14.0 ps at SS | route-04 |
-| core clock skew, macro clock pins included | <= 80 ps | 79.4 ps at SS, 65.9 ps at FF; sign-off's figure 77.6 ps | `check-skew`, route-04 |
-| clock insertion at SS | about 300 ps | mean 388.5 ps (367.3 to 446.7 ps) | route-04 |
-| clock slew at TT | <= 60 ps | 34.9 ps, 0 of 11,063 clock pins over | route-04 |
-| clock port skew at SS | <= 50 ps | 48.9 ps over 866 port registers | route-04 |
-| slew at SS | Liberty's and 320 ps | 2 pins at 331 ps, loads of one BUFx2 | route-04 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -2.8 ps, 2 of 24,038 endpoints, TNS -3.4 ps (func), from the valid flags' set index in the north band to way 0's masked data in the south band; +143.9 ps at TT, +208.2 ps at FF | route-05 |
+| S1 and S5 into the macros | setup >= 0 | S1 +79.3 ps, S5 +260.0 ps on the final extraction | `make macro-paths`, route-05 |
+| hold at every corner, both modes | >= 0 | +2.2 ps at FF, +6.6 ps at TT, +14.1 ps at SS | route-05 |
+| core clock skew, macro clock pins included | <= 80 ps | 56.4 ps at SS, 43.6 ps at FF; sign-off's figure 54.2 ps | `check-skew`, route-05 |
+| clock insertion at SS | about 300 ps | mean 396.0 ps (375.4 to 431.8 ps) | route-05 |
+| clock slew at TT | <= 60 ps | 36.3 ps, 0 of 11,063 clock pins over | route-05 |
+| clock port skew at SS | <= 50 ps | 20.7 ps over 866 port registers | route-05 |
+| slew and capacitance at SS, TT, FF | Liberty's and 320 ps | 0 pins over; worst slew 296.5 ps at SS | route-05 |
 | hit lookups per cycle, both ports | >= 0.99 | 1.0 | bench, `workload` |
 | lookup latency, hitting both caches | <= 8 cycles | 8 | bench, `latency` |
-| SLVT share of cells | <= 28% | 1.86% | `check-slvt`, route-04 |
-| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan`, route-04 |
+| SLVT share of cells | <= 28% | 1.80% | `check-slvt`, route-05 |
+| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan`, route-05 |
 | standard cells | about 48,000 placed (the statement's estimate) | see below | |
-| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-04 |
-| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan`, route-04 |
-| global route | no overflow | 0 | route-04 |
-| detailed route on M1 to M7 | no violation | 0, and 0 after the ECO round | route-04 |
-| LVS, routing | clean | pass | route-04 |
-| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck drew | route-04 |
-| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | route-04c |
-| static IR drop per rail | <= 3% | VSS 1.92% (13.4 mV at a macro clock buffer, 146.8, 62.1 um), VDD 1.79% (12.6 mV at 176.6, 61.3 um), at 72.8 mW on the workload (macros by their Liberty and the per-macro figures, an estimate) | route-04c |
-| GDS without M8, M9, V7, V8 | no shape | pass | `check-gds-layers`, route-04 |
-| scan chains | eight, shift through every chain | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 | `make scan-shift`, route-04c |
-| control outputs after reset | never unknown | pass on the synthesized netlist | `make four-state`, route-04 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (survivor 9 equivalent), 20 of 20 | route-04 |
-| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | route-04 |
+| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-05 |
+| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan`, route-05 |
+| global route | no overflow | 0 | route-05 |
+| detailed route on M1 to M7 | no violation | 0, and 0 after each ECO round | route-05 |
+| LVS, routing | clean | pass, 0 opens and 0 shorts | route-05 |
+| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck drew | route-05 |
+| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | route-05 |
+| static IR drop per rail | <= 3% | VSS 1.91% (13.4 mV at a macro clock buffer, 146.8, 62.1 um), VDD 1.79% (12.5 mV at 176.6, 61.3 um), at 72.8 mW on the workload (macros by their Liberty and the per-macro figures, an estimate) | route-05 |
+| GDS without M8, M9, V7, V8 | no shape | pass | `check-gds-layers`, route-05 |
+| scan chains | eight, shift through every chain | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 | `make scan-shift`, route-05 |
+| control outputs after reset | never unknown | pass on the synthesized netlist | `make four-state`, route-05 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (survivor 9 equivalent), 20 of 20 | route-05 |
+| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | route-05 |
 
 Cells, with the statement's estimate, the plan corrected at trial synthesis,
 and what the runs measured:
 
-| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured (route-04) |
+| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured (route-05) |
 |---|---|---|---|
 | synthesized | | 57,096 | 57,474 |
 | placed | about 48,000 | about 58,300 | 60,665 |
-| added after placement: clock, delay, hold and repair buffers | | kept low | 5,062, among them 2,182 hold buffers (1,463 on scan inputs, 724 on data, 1 on a macro) and 807 clock delay buffers |
+| added after placement: clock, delay, hold and repair buffers | | kept low | 4,940, among them 2,023 hold buffers (1,428 on scan inputs, 598 on data, 1 on a macro) and 807 clock delay buffers |
 
 ## What is open
 
-Release 1.0 misses setup by 1.3 ps on one path family across the strip.
-The flow's ECO round now repairs slew and capacitance with a 10% margin,
-which gave +12.1 ps on the release's routed database (eco-03), so setup is
-no longer listed in `signoff/pending`. What stands there with its figure
-and cause: the two slew pins, the clock insertion of about 390 ps against
-the plan's 300 ps, and the placement, which does not hold the units to the
-plan's bands. The naming faults that stopped seven checks in the release
-run are fixed in the flow as well. Neither fix has yet run from an empty
-build folder; the side runs eco-03 and route-04c show them on the release
-database.
+Setup misses by 2.8 ps at SS on two endpoints. Each ECO round judges its
+own moves on wire-load models for the nets that they touch, so the flow's
+two rounds read +0.5 ps where the final extraction read -22.2 ps; the same
+two rounds gave +12.1 ps on release 1.0's database (eco-06). The ECO stage
+also routed no net of a gate whose inputs the resizer had swapped. This is
+fixed in the flow since route-05 and shown on its database (eco-08), not
+yet from an empty build folder. Also listed with their figures and three
+attempts each: the clock insertion of about 396 ps against the plan's
+300 ps, and the placement, which does not hold the units to the plan's
+bands.
 
 ## Layout of the repository
 
@@ -121,7 +116,7 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make placed` | stack script, synthesis, floorplan, scan swap, power grid, placement, scan stitch, legalization and repair, into `build/smiltene_tlb/` |
 | `make tree`, `make cts` | our own clock tree (trunk, arms, regions, branches, leaves, cloned clock gates), then leaf balancing and timing repair |
 | `make groute`, `make droute` | global route with repair, then detailed route on M2 to M7 (M1 for pin access) |
-| `make eco` | one round of slew, setup and hold repair on the routed database, on its own extraction, with incremental routing |
+| `make eco` | two rounds of slew, setup and hold repair on the routed database, each on its own extraction, with incremental routing |
 | `make final`, `make gds` | fill, extraction, final netlist and database, then the GDS with the reduced layer map |
 | `make` | everything above, with the placed and routed pictures |
 | `make signoff` | the full `signoff run` on the final database and GDS, then every own check; it fails if any of them failed |
@@ -140,14 +135,15 @@ Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
 HOME it passed in 21.4 minutes on an otherwise idle machine (global
-placement 10.4 of them), and on ec142cd, the flow of the fixed names, in
-32.5 minutes with three other runs on the machine. From an empty build folder at eight threads, the
-release run route-04 took 2 hours 44 minutes to the GDS: 2 minutes for
+placement 10.4 of them), and on 2424e38 in 31.4 minutes beside the release
+run. From an empty build folder at eight threads, release 1.0 (route-04)
+took 2 hours 44 minutes to the GDS with one ECO round: 2 minutes for
 synthesis, 13 for global placement, 6 for stitching, legalization and
 repair, 22 for the clock tree and its repair, 33 for global route with its
 repair, 50 for detailed route, 29 for the ECO round and 6 for the final
 stage and the GDS. `signoff run` then took 41 minutes and `make handoff`
-10.
+10. Release 1.1 (route-05) ran beside side trials and took 3 hours 36
+minutes, 65 of them for the two ECO rounds, and `signoff run` 49 minutes.
 
 ## Technology change
 
