@@ -231,7 +231,7 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - ``eco_04_rounds.rst``
    * - route-05
      - a1d6cb6 to droute, f4a1192 from the ECO on
-     - release 1.1: signed-off layout with hand-off views
+     - release 1.1: final database, GDS, sign-off run and hand-off views
      - -2.8
      - -0.003
      - +2.2
