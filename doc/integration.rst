@@ -198,24 +198,21 @@ the layout's layers, the two netlists' ports and cells, the abstract's size,
 pins and feed points, the three models' pins, arcs and operating conditions,
 and each SDC read back on the netlist.
 
-``make handoff`` ran on route-04 in 10 minutes and every check passed. From
+``make handoff`` ran on route-05 in 10 minutes and every check passed. From
 its report::
 
     layout pass no shape on V7 (75), M8 (80), V8 (85), M9 (90), V9 (95)
-    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 65739 instances
-    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 174123 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 65617 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 174065 instances
     supply pin VSS: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
     supply pin VDD: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
     routing layers obstructed over the die: M1 M2 M3 M4 M5 M6 M7
     ss model build/smiltene_tlb/handoff/smiltene_tlb_ss.lib: process, voltage, temperature 1 0.63 100; 709 signal pins, arcs min clock tree path 2, max clock tree path 2, Reg Clk to Q 284, hold 413, setup 417
-    clock-to-output at the smallest load: SS 175.8 to 764.5 ps, TT 124.8 to 593.2 ps, FF 95.8 to 490.0 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
+    clock-to-output at the smallest load: SS 175.1 to 773.7 ps, TT 124.3 to 602.5 ps, FF 95.5 to 498.9 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
     func constraints check_setup: clean
     shift constraints check_setup: Warning: There are 7639 unconstrained endpoints.
     0 failures
 
-The netlists of route-04 still carry the cell and the wire named
-``input_scan_en682`` (and ``input_test_mode683``), which OpenSTA and
-OpenROAD read but Yosys and Verilator refuse. The flow names them apart
-since commit 12b927b. In shift mode OpenSTA passes no clock through a clock
-gate whose test enable is held at 1, so the registers behind the gates show
-as unconstrained in that session. Sign-off times them.
+In shift mode OpenSTA passes no clock through a clock gate whose test
+enable is held at 1, so the registers behind the gates show as
+unconstrained in that session. Sign-off times them.

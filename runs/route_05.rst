@@ -120,6 +120,9 @@ four-state         pass    on the synthesized netlist: no unknown handshake
                            output in 2,000 cycles
 =================  ======  ====================================================
 
+``make handoff`` built every view in 10 minutes with no failed check
+(``doc/integration.rst`` gives the report).
+
 ``make macro-paths`` gave S1 +79.3 ps and S5 +260.0 ps of setup and +3.5
 and +6.6 ps of hold. ``make hold-classes`` counted 2,023 hold buffers: 1,428
 ending on scan inputs, 598 on data and one on a macro.
@@ -144,18 +147,23 @@ route-04's database the same two rounds gave +12.1 ps (eco-06). The row
 ``smiltene_tlb:slack`` is back in ``signoff/pending`` with the attempts.
 
 A third round on route-05's final database, as a side trial (eco-07), began
-at -22.2 ps and changed no cell and no placement, yet its own figure rose
-to +2.1 ps: the resizer had swapped the inputs of one gate. The ECO stage
-found changed cells by name, master and place, so it routed no net of a
-gate whose pins it had swapped, and the old wires still ended on the
-swapped pins. The rounds of route-05 swapped pins on four and two gates.
-Sign-off's routing and LVS checks found no open or short, and the gates'
-function is the same with either order, but the netlist and the wires
-of those gates may not agree. The stage now also records the nets on
-every pin before the round, and routes again every net that a changed pin
-had before or has after (commit 69d4b74); on the same database
-(eco-08) it found the one gate and routed six nets again. That fix has not
-yet run from an empty build folder.
+at -22.2 ps, and its only move that stayed was a pin swap on one gate
+(``RSZ-0043``). It changed no cell and no placement, so the stage, which
+found changed cells by name, master and place, routed no net again, and
+the old wires still ended on the swapped pins. The final stage then read
++2.1 ps and sign-off passed slack and slew (+15.3 ps), on a netlist whose
+wires at that gate do not follow it. The rounds of route-05 swapped pins on four and
+two gates in the same way. Sign-off's routing and LVS checks found no open
+or short there, and the gates' function is the same with either order,
+but the netlist and the wires of those gates may not agree.
+
+The stage now also records the nets on every pin before the round, and
+routes again every net that a changed pin had before or has after (commit
+69d4b74). On the same database (eco-08) it found the one gate, routed six
+nets again with 0 violations, and the final extraction read -24.1 ps in
+the flow's session instead of +2.1 ps, and sign-off -4.6 ps on the same two
+endpoints: the swap's gain came only from the mismatch. Routing, LVS and
+slew passed. That fix has not yet run from an empty build folder.
 
 Report excerpts
 ---------------

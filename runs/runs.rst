@@ -240,6 +240,28 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,605
      - 9,460.5
      - ``route_05.rst``
+   * - eco-07
+     - f4a1192
+     - route-05's final database, a third ECO round (pin swap left unrouted), final stage, sign-off of slack and slew
+     - +15.3 (not trusted)
+     - 0
+     - +2.2
+     - 0 (global route)
+     - 0 (nothing routed again)
+     - 65,605
+     - 9,460.5
+     - ``route_05.rst``
+   * - eco-08
+     - 69d4b74
+     - as eco-07 with the swapped gate's nets routed again, sign-off of slack, slew, routing and LVS
+     - -4.6
+     - -0.007
+     - +2.2
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,605
+     - 9,460.5
+     - ``route_05.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
