@@ -47,7 +47,7 @@ final, GDS             466 s      65,605 cells, 9,460.5 um2, 53.9% of the core;
 Up to the clock tree the reports equal route-04's figure for figure. Global
 route parted from it (-42.8 against -69.8 ps), most likely because the port
 buffers and their nets have new names (commit 12b927b), which changes the
-order in which the router and the resizer take them; that was not traced.
+order in which the router and the resizer take them. That was not traced.
 
 Sign-off
 --------

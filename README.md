@@ -81,7 +81,7 @@ and what the runs measured:
 
 Setup misses by 2.8 ps at SS on two endpoints. Each ECO round judges its
 own moves on wire-load models for the nets that they touch, so the flow's
-two rounds read +0.5 ps where the final extraction read -22.2 ps; the same
+two rounds read +0.5 ps where the final extraction read -22.2 ps. The same
 two rounds gave +12.1 ps on release 1.0's database (eco-06). The ECO stage
 also routed no net of a gate whose inputs the resizer had swapped. This is
 fixed in the flow since route-05 and shown on its database (eco-08), not
