@@ -83,9 +83,11 @@ Setup misses by 2.8 ps at SS on two endpoints. Each ECO round judges its
 own moves on wire-load models for the nets that they touch, so the flow's
 two rounds read +0.5 ps where the final extraction read -22.2 ps. The same
 two rounds gave +12.1 ps on release 1.0's database (eco-06). The ECO stage
-also routed no net of a gate whose inputs the resizer had swapped. This is
-fixed in the flow since route-05 and shown on its database (eco-08), not
-yet from an empty build folder. Also listed with their figures and three
+also left the old wires on a gate whose inputs the resizer had swapped,
+unless another change touched its nets, so at up to six gates of route-05
+the netlist and the wires may not agree. The stage is fixed since, and a
+third round with the fix on route-05's database read -4.6 ps (eco-08). The
+fix has not yet run from an empty build folder. Also listed with their figures and three
 attempts each: the clock insertion of about 396 ps against the plan's
 300 ps, and the placement, which does not hold the units to the plan's
 bands.
