@@ -121,7 +121,11 @@ four-state         pass    on the synthesized netlist: no unknown handshake
 =================  ======  ====================================================
 
 ``make handoff`` built every view in 10 minutes with no failed check
-(``doc/integration.rst`` gives the report).
+(``doc/integration.rst`` gives the report). ``runs/signoff.csv`` was then
+written from this build folder by ``signoff run --record --only
+size,placement,design,bench,slack,routing,exceptions,constrained,sdc,goals,power,record``
+(39 minutes, 16 figures), since the ``record`` row above compared the run
+with route-04's figures.
 
 ``make macro-paths`` gave S1 +79.3 ps and S5 +260.0 ps of setup and +3.5
 and +6.6 ps of hold. ``make hold-classes`` counted 2,023 hold buffers: 1,428
