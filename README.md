@@ -137,8 +137,9 @@ Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
 HOME it passed in 21.4 minutes on an otherwise idle machine (global
-placement 10.4 of them), and on 2424e38 in 31.4 minutes beside the release
-run. From an empty build folder at eight threads, release 1.0 (route-04)
+placement 10.4 of them), on 2424e38 in 31.4 minutes beside the release
+run, and on 28f53d3, whose successors change only records and documents, in
+28.8 minutes. From an empty build folder at eight threads, release 1.0 (route-04)
 took 2 hours 44 minutes to the GDS with one ECO round: 2 minutes for
 synthesis, 13 for global placement, 6 for stitching, legalization and
 repair, 22 for the clock tree and its repair, 33 for global route with its
