@@ -149,9 +149,43 @@ proc size_slew_drivers {margin} {
 }
 size_slew_drivers 10
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
-    -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
+# Setup by sizing, on the routed wires
+#
+# A move makes the resizer drop the extracted wires of the nets that it
+# touches and judge them on wire-load models, so a gain is mostly seen
+# where there is none. In the second round of route-05 one pin swap read as
+# 23 ps and the next extraction gave back -22 ps. Sizing keeps every net's
+# pins, so after each pass the extraction is read again and the next pass
+# starts from the routed wires. Buffering, cloning and pin swaps would leave
+# nets that the extraction no longer describes. On route-05's database the
+# first round then read +0.2 ps against -5.2 ps at the next extraction
+# (eco-09), where the pin swaps had given +0.2 against -26.0 ps.
+proc size_for_setup {input} {
+    global results
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set start [sta::worst_slack -max -corner slow]
+        if {$start >= $::env(SETUP_MARGIN_PS)} {
+            return
+        }
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+            -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
+        foreach corner {slow fast} {
+            read_spef -corner $corner $results/$input.spef
+        }
+        set reached [sta::worst_slack -max -corner slow]
+        utl::info FLW 81 [format "setup pass %d from %.1f to %.1f ps on the routed wires" $pass $start $reached]
+        if {$reached <= $start} {
+            return
+        }
+    }
+}
+size_for_setup $input
 hold_repair $::env(ECO_HOLD_MARGIN_PS)
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/$input.spef
+}
+size_for_setup $input
 
 # Only new and resized cells move: every other cell is locked while the
 # placer makes room for them.
