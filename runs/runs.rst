@@ -262,6 +262,17 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,605
      - 9,460.5
      - ``route_05.rst``
+   * - eco-09
+     - 3fccd8b
+     - route-05's routed database, both ECO rounds with setup repaired by sizing on the routed wires, final stage, sign-off of slack, slew, routing and LVS
+     - +15.1
+     - 0
+     - +1.9
+     - 0 (global route)
+     - 0 (ECO route)
+     - 65,608
+     - 9,461.0
+     - ``eco_09_sizing.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
