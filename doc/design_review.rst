@@ -79,8 +79,9 @@ Findings of the first review
        own, so the tree is now built by ``flow/cts.tcl`` as the plan has it
        (cts-04: 40 to 44 ps at SS on placement estimates). On the final
        extraction of release 1.0 (route-04) it gave 79.4 ps at SS and
-       65.9 ps at FF, and on release 1.1 (route-05) 56.4 ps at SS and
-       43.6 ps at FF, against the limit of 80 ps
+       65.9 ps at FF, on release 1.1 (route-05) 56.4 ps at SS and
+       43.6 ps at FF, and on release 1.2 (route-06) 77.9 ps at SS and
+       64.7 ps at FF, against the limit of 80 ps
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
@@ -116,8 +117,8 @@ Findings of the first review
        logic) led to an RTL change: every arbiter input is a flop and the
        picks are one-hot terms, giving +227.6 ps on S1 and +308.5 ps on S5
        at placement with ideal clocks (specification, RTL freeze), and
-       +79.3 ps and +260.0 ps on the final extraction of release 1.1
-       (route-05 in ``runs/route_05.rst``)
+       +73.6 ps and +264.7 ps on the final extraction of release 1.2
+       (route-06 in ``runs/route_06.rst``)
    * - DR-12
      - low
      - Two fills to one full set in consecutive cycles read the same

@@ -4,8 +4,8 @@ Smiltene-TLB integration notes
 Smiltene-TLB is handed to chip integration as a hard block, ``smiltene_tlb``,
 one flat level of 411.912 x 82.620 um with its twelve SRAM macros in one row
 inside the outline. It uses the metal layers M1 to M7 and nothing above. The
-figures in these notes come from the release run (route-05, release 1.1,
-``runs/route_05.rst``). The block is not signed off, and the README lists what is open.
+figures in these notes come from the release run (route-06, release 1.2,
+``runs/route_06.rst``), which signed the block off.
 
 Pins
 ----
@@ -37,14 +37,14 @@ to the pin.
 ===========================================  ========  ========  ========
 figure                                       SS        TT        FF
 ===========================================  ========  ========  ========
-``clk`` insertion, pin to register (mean)    396.0 ps  313.4 ps  266.3 ps
-``clk`` skew, macro clock pins included      56.4 ps             43.6 ps
+``clk`` insertion, pin to register (mean)    387.5 ps  304.6 ps  257.6 ps
+``clk`` skew, macro clock pins included      77.9 ps             64.7 ps
 ===========================================  ========  ========  ========
 
 Insertion is the mean arrival at the registers. At SS the registers are
-clocked 375.4 to 431.8 ps after the pin. ``clk_reg`` arrives 77.0 ps after
+clocked 366.2 to 444.1 ps after the pin. ``clk_reg`` arrives 77.2 ps after
 its pin at SS, within 1.1 ps at every port register. The clock slew at
-every clock pin is at most 36.3 ps at TT. The timing models carry the
+every clock pin is at most 34.8 ps at TT. The timing models carry the
 insertion in their arcs, and the top must balance its own tree to the pin
 only.
 
@@ -67,13 +67,14 @@ ports                       clock        input max      output max     min
 ``scan_in``, ``scan_out``   own clock    40% of period  40% of period  0
 ==========================  ===========  =============  =============  =====
 
-In route-05 every input and output path met its budget at SS, TT and FF in
-both modes. The tightest input was ``inv_req_asid[11]`` with 16.9 ps of
-setup slack at SS and ``ptw_rsp_id[3]`` with 3.6 ps of hold slack at FF, and
-the tightest output ``gpt_req_addr[21]`` with 76.5 ps of setup slack at SS
-and ``ptw_req_sec[1]`` with 48.9 ps of hold slack at FF. The port registers
-of ``clk`` lie within 20.7 ps of the mean arrival at SS (limit 50 ps over
-866 registers), so a top that counts from the mean loses at most that
+In route-06 every input and output path met its budget at SS, TT and FF in
+both modes. The tightest input was ``ptw_rsp_valid`` with 11.4 ps of setup
+slack at SS (the block's worst setup path) and ``reg_addr[2]`` with 11.1 ps
+of hold slack at FF, and the tightest output ``gpt_req_addr[21]`` with
+69.4 ps of setup slack at SS and ``ptw_req_sec[1]`` with 49.4 ps of hold
+slack at FF. The port registers of ``clk`` lie within 47.5 ps of the mean
+arrival at SS (limit 50 ps over 866 registers), so a top that counts from
+the mean loses at most that
 much. The resets have no budget. They are timed against one core
 period into their synchronizers, and their hold is false.
 
@@ -133,9 +134,9 @@ grid keep the rest.
 =====  ===============  ==============================  ===================
 rail   drop             worst place                     left of the 3%
 =====  ===============  ==============================  ===================
-VDD    12.5 mV, 1.79%   a clock delay buffer, 176.6,    1.21% (8.5 mV)
+VDD    12.6 mV, 1.79%   a clock delay buffer, 176.6,    1.21% (8.4 mV)
                         61.3 um
-VSS    13.4 mV, 1.91%   a macro clock buffer, 146.8,    1.09% (7.6 mV)
+VSS    13.4 mV, 1.92%   a macro clock buffer, 146.8,    1.08% (7.6 mV)
                         62.1 um
 =====  ===============  ==============================  ===================
 
@@ -198,17 +199,17 @@ the layout's layers, the two netlists' ports and cells, the abstract's size,
 pins and feed points, the three models' pins, arcs and operating conditions,
 and each SDC read back on the netlist.
 
-``make handoff`` ran on route-05 in 10 minutes and every check passed. From
+``make handoff`` ran on route-06 in 10 minutes and every check passed. From
 its report::
 
     layout pass no shape on V7 (75), M8 (80), V8 (85), M9 (90), V9 (95)
-    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 65617 instances
-    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 174065 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 65762 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 174150 instances
     supply pin VSS: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
     supply pin VDD: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
     routing layers obstructed over the die: M1 M2 M3 M4 M5 M6 M7
     ss model build/smiltene_tlb/handoff/smiltene_tlb_ss.lib: process, voltage, temperature 1 0.63 100; 709 signal pins, arcs min clock tree path 2, max clock tree path 2, Reg Clk to Q 284, hold 413, setup 417
-    clock-to-output at the smallest load: SS 175.1 to 773.7 ps, TT 124.3 to 602.5 ps, FF 95.5 to 498.9 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
+    clock-to-output at the smallest load: SS 175.8 to 764.2 ps, TT 124.8 to 592.9 ps, FF 95.8 to 489.6 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
     func constraints check_setup: clean
     shift constraints check_setup: Warning: There are 7639 unconstrained endpoints.
     0 failures

@@ -687,8 +687,8 @@ The M7 straps were at first every 5.44 um. On route-01 the worst VSS drop was
 rows. Along the path of least drop from that cell to its bump, M7 took 12 mV,
 the M1 and M2 rails about 11 mV, M5 2 mV and the vias the rest. Signals used
 1.2% of M7, and the deck allows an M7 strap no wider than 0.64 um (M7.W.2), so
-the pitch was halved. On release 1.1 (route-05) the worst drop is 13.4 mV
-(1.91%) on VSS and 12.5 mV (1.79%) on VDD, both near the middle of the
+the pitch was halved. On release 1.2 (route-06) the worst drop is 13.4 mV
+(1.92%) on VSS and 12.6 mV (1.79%) on VDD, both near the middle of the
 strip between the bump rows.
 
 Clocking

@@ -273,6 +273,17 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,608
      - 9,461.0
      - ``eco_09_sizing.rst``
+   * - route-06
+     - 06a63b9 to droute, 66b5bac from the ECO on
+     - release 1.2: final database, GDS, sign-off run (SIGNOFF PASS), own checks and hand-off views
+     - +11.4
+     - 0
+     - +2.9
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds and deck)
+     - 65,750
+     - 9,475.8
+     - ``route_06.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 

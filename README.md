@@ -10,18 +10,18 @@ granule-transition purges. The block is built in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) on metal layers M1 to M7 only, with twelve SRAM macros, as one
 flat level.
 
-![Routed layout of route-05: registers by unit, macros, M6 and M7 straps](runs/route_05.png)
+![Routed layout of route-06: registers by unit, macros, M6 and M7 straps](runs/route_06.png)
 
-Release 1.1 is the run route-05 (`runs/route_05.rst`): `make droute` on a
-clean checkout of commit a1d6cb6 with an empty build folder, then
-`make signoff` and `make handoff` on the same build folder from commit
-f4a1192, which changed only the ECO stage, the final stage's input, the
-open items and run records, so no stage before the ECO ran again.
-**The design is not signed off.** The verdict was `SIGNOFF FAIL` with 27
-checks passed and one failed: setup misses by 2.8 ps at SS on two endpoints.
-Every own check passed. The open items stand in `signoff/pending`, so
-`signoff run --release` was not run. Release 1.0 (route-04, commit
-6b82192) is recorded in `runs/route_04.rst`.
+Release 1.2 is the run route-06 (`runs/route_06.rst`): `make droute` on a
+clean checkout of commit 06a63b9 with an empty build folder, then
+`make signoff` on the same build folder from commit 66b5bac, which changed
+only the ECO stage, the open items and run records, so no stage before the
+ECO ran again. **The block is signed off:** `signoff run` gave
+`SIGNOFF PASS` with 28 checks passed, and every own check passed. Two own
+items stay open in `signoff/pending` after three attempts each (clock
+insertion and placement bands, below), so `signoff run --release` was not
+run. Release 1.1 (route-05, `SIGNOFF FAIL` on setup by 2.8 ps) and release
+1.0 (route-04) are recorded in `runs/route_05.rst` and `runs/route_04.rst`.
 
 ## RTL freeze and the changes since
 
@@ -36,61 +36,71 @@ unchanged: the scan netlist starts at 50.0% of the core.
 
 ## Targets and results
 
-Figures come from route-05's sign-off run and own checks. Bench figures come
+Figures come from route-06's sign-off run and own checks. Bench figures come
 from the same run.
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | -2.8 ps, 2 of 24,038 endpoints, TNS -3.4 ps (func), from the valid flags' set index in the north band to way 0's masked data in the south band; +143.9 ps at TT, +208.2 ps at FF | route-05 |
-| S1 and S5 into the macros | setup >= 0 | S1 +79.3 ps, S5 +260.0 ps on the final extraction | `make macro-paths`, route-05 |
-| hold at every corner, both modes | >= 0 | +2.2 ps at FF, +6.6 ps at TT, +14.1 ps at SS | route-05 |
-| core clock skew, macro clock pins included | <= 80 ps | 56.4 ps at SS, 43.6 ps at FF; sign-off's figure 54.2 ps | `check-skew`, route-05 |
-| clock insertion at SS | about 300 ps | mean 396.0 ps (375.4 to 431.8 ps) | route-05 |
-| clock slew at TT | <= 60 ps | 36.3 ps, 0 of 11,063 clock pins over | route-05 |
-| clock port skew at SS | <= 50 ps | 20.7 ps over 866 port registers | route-05 |
-| slew and capacitance at SS, TT, FF | Liberty's and 320 ps | 0 pins over; worst slew 296.5 ps at SS | route-05 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +11.4 ps (func), from `ptw_rsp_valid` to the outstanding table; +142.1 ps at TT, +206.1 ps at FF | route-06 |
+| S1 and S5 into the macros | setup >= 0 | S1 +73.6 ps, S5 +264.7 ps on the final extraction | `make macro-paths`, route-06 |
+| hold at every corner, both modes | >= 0 | +2.9 ps at FF, +7.0 ps at TT, +14.0 ps at SS | route-06 |
+| core clock skew, macro clock pins included | <= 80 ps | 77.9 ps at SS, 64.7 ps at FF; sign-off's figure 76.1 ps | `check-skew`, route-06 |
+| clock insertion at SS | about 300 ps | mean 387.5 ps (366.2 to 444.1 ps), open | route-06 |
+| clock slew at TT | <= 60 ps | 34.8 ps, 0 of 11,063 clock pins over | route-06 |
+| clock port skew at SS | <= 50 ps | 47.5 ps over 866 port registers | route-06 |
+| slew and capacitance at SS, TT, FF | Liberty's and 320 ps | 0 pins over; worst slew 292.8 ps at SS | route-06 |
 | hit lookups per cycle, both ports | >= 0.99 | 1.0 | bench, `workload` |
 | lookup latency, hitting both caches | <= 8 cycles | 8 | bench, `latency` |
-| SLVT share of cells | <= 28% | 1.80% | `check-slvt`, route-05 |
-| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan`, route-05 |
+| SLVT share of cells | <= 28% | 1.88% | `check-slvt`, route-06 |
+| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan`, route-06 |
 | standard cells | about 48,000 placed (the statement's estimate) | see below | |
-| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-05 |
-| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan`, route-05 |
-| global route | no overflow | 0 | route-05 |
-| detailed route on M1 to M7 | no violation | 0, and 0 after each ECO round | route-05 |
-| LVS, routing | clean | pass, 0 opens and 0 shorts | route-05 |
-| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck drew | route-05 |
-| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | route-05 |
-| static IR drop per rail | <= 3% | VSS 1.91% (13.4 mV at a macro clock buffer, 146.8, 62.1 um), VDD 1.79% (12.5 mV at 176.6, 61.3 um), at 72.8 mW on the workload (macros by their Liberty and the per-macro figures, an estimate) | route-05 |
-| GDS without M8, M9, V7, V8 | no shape | pass | `check-gds-layers`, route-05 |
-| scan chains | eight, shift through every chain | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 | `make scan-shift`, route-05 |
-| control outputs after reset | never unknown | pass on the synthesized netlist | `make four-state`, route-05 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (survivor 9 equivalent), 20 of 20 | route-05 |
-| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | route-05 |
+| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-06 |
+| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan`, route-06 |
+| global route | no overflow | 0 | route-06 |
+| detailed route on M1 to M7 | no violation | 0, and 0 after each ECO round | route-06 |
+| LVS, routing | clean | pass, 0 opens and 0 shorts | route-06 |
+| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck drew | route-06 |
+| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | route-06 |
+| static IR drop per rail | <= 3% | VSS 1.92% (13.4 mV at a macro clock buffer, 146.8, 62.1 um), VDD 1.79% (12.6 mV at 176.6, 61.3 um), at 72.8 mW on the workload (macros by their Liberty and the per-macro figures, an estimate) | route-06 |
+| GDS without M8, M9, V7, V8 | no shape | pass | `check-gds-layers`, route-06 |
+| scan chains | eight, shift through every chain | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 | `make scan-shift`, route-06 |
+| control outputs after reset | never unknown | pass on the synthesized netlist | `make four-state`, route-06 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (survivor 9 equivalent), 20 of 20 | route-06 |
+| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | route-06 |
 
 Cells, with the statement's estimate, the plan corrected at trial synthesis,
 and what the runs measured:
 
-| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured (route-05) |
+| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured (route-06) |
 |---|---|---|---|
 | synthesized | | 57,096 | 57,474 |
 | placed | about 48,000 | about 58,300 | 60,665 |
-| added after placement: clock, delay, hold and repair buffers | | kept low | 4,940, among them 2,023 hold buffers (1,428 on scan inputs, 598 on data, 1 on a macro) and 807 clock delay buffers |
+| added after placement: clock, delay, hold and repair buffers | | kept low | 5,085, among them 2,179 hold buffers (1,460 on scan inputs, 724 on data, 1 on a macro) and 807 clock delay buffers |
 
-## What is open
+## What is closed and what is open
 
-Setup misses by 2.8 ps at SS on two endpoints. Each ECO round judges its
-own moves on wire-load models for the nets that they touch, so the flow's
-two rounds read +0.5 ps where the final extraction read -22.2 ps. The same
-two rounds gave +12.1 ps on release 1.0's database (eco-06). The ECO stage
-also left the old wires on a gate whose inputs the resizer had swapped,
-unless another change touched its nets, so at up to six gates of route-05
-the netlist and the wires may not agree. The stage is fixed since, and a
-third round with the fix on route-05's database read -4.6 ps (eco-08). The
-fix has not yet run from an empty build folder. Also listed with their figures and three
-attempts each: the clock insertion of about 396 ps against the plan's
-300 ps, and the placement, which does not hold the units to the plan's
-bands.
+Every target that sign-off and the own checks judge passed in route-06,
+with DRC run on a sample of the die's windows. Setup, the
+last miss of release 1.1, now closes because the ECO rounds repair setup by
+sizing alone and read the routed extraction again after each pass
+(`runs/eco_09_sizing.rst`). Pin swaps and buffers had let each round count
+gains on nets that it judged without their wires.
+
+Two items of the plan, not of the requirements, stay in `signoff/pending`
+with their figures after three attempts each: the clock insertion of about
+388 ps at SS against the plan's 300 ps, and the placement, which does not
+hold the units to the plan's bands. The core clock skew (77.9 ps against
+80 ps) and the clock port skew (47.5 ps against 50 ps) pass with little
+margin. They rose from 56.4 and 20.7 ps in route-05 after routing and the
+ECO rounds, and the cause was not traced.
+
+The release run is two make commands on one build folder (`make droute`
+at 06a63b9, `make signoff` at 66b5bac). Each stage runs again when the
+content of an input changes, and the second command began at the ECO
+stage, so every earlier stage's inputs were the same at both commits.
+Global route does not repeat exactly at eight threads (route-05 and
+route-06 parted there on the same inputs), so a new run from an empty
+build folder can end with other figures.
 
 ## Layout of the repository
 
@@ -138,8 +148,8 @@ its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
 HOME it passed in 21.4 minutes on an otherwise idle machine (global
 placement 10.4 of them), on 2424e38 in 31.4 minutes beside the release
-run, and on 28f53d3, whose successors change only records and documents, in
-28.8 minutes. From an empty build folder at eight threads, release 1.0 (route-04)
+run, on 28f53d3 in 28.8 minutes, and on 66b5bac, whose successors change
+only records and documents, in 31.7 minutes beside the release run. From an empty build folder at eight threads, release 1.0 (route-04)
 took 2 hours 44 minutes to the GDS with one ECO round: 2 minutes for
 synthesis, 13 for global placement, 6 for stitching, legalization and
 repair, 22 for the clock tree and its repair, 33 for global route with its
@@ -147,6 +157,9 @@ repair, 50 for detailed route, 29 for the ECO round and 6 for the final
 stage and the GDS. `signoff run` then took 41 minutes and `make handoff`
 10. Release 1.1 (route-05) ran beside side trials and took 3 hours 36
 minutes, 65 of them for the two ECO rounds, and `signoff run` 49 minutes.
+Release 1.2 (route-06), beside a side trial and CI, took 3 hours 43
+minutes of stage time to the GDS, 75 of them for the two ECO rounds, and
+`signoff run` 35 minutes.
 
 ## Technology change
 
