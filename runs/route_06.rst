@@ -7,9 +7,10 @@ commit 66b5bac, at eight threads. The commits between changed only the ECO
 stage (setup repaired by sizing on the routed wires, eco-09), the open
 items and run records, so the log of ``make signoff`` starts at the ECO
 stage's extraction and no earlier stage ran again. The first ``make
-signoff`` was started at 06a63b9 and stopped during global route, when
-eco-09 had shown the fix; ``make droute`` then ran global route again from
-the clock tree's database. ``make handoff``, ``make macro-paths``, ``make
+signoff`` was started at 06a63b9 and stopped during global route, so that
+the ECO fix then on trial (eco-09) could join the run before its ECO stage;
+``make droute`` then ran global route again from the clock tree's
+database. ``make handoff``, ``make macro-paths``, ``make
 hold-classes`` and ``make final-picture`` ran afterwards on the same build
 folder. This run is release 1.2.
 
