@@ -148,8 +148,9 @@ its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
 HOME it passed in 21.4 minutes on an otherwise idle machine (global
 placement 10.4 of them), on 2424e38 in 31.4 minutes beside the release
-run, on 28f53d3 in 28.8 minutes, and on 66b5bac, whose successors change
-only records and documents, in 31.7 minutes beside the release run. From an empty build folder at eight threads, release 1.0 (route-04)
+run, on 28f53d3 in 28.8 minutes, on 66b5bac in 31.7 minutes beside the
+release run, and on c5716c8, whose successor changes only a run record, in
+31.2 minutes. From an empty build folder at eight threads, release 1.0 (route-04)
 took 2 hours 44 minutes to the GDS with one ECO round: 2 minutes for
 synthesis, 13 for global placement, 6 for stitching, legalization and
 repair, 22 for the clock tree and its repair, 33 for global route with its
