@@ -565,14 +565,22 @@ module miss_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_issue) begin
-      ptw_req_id <= index_of(walk_choice);
-      ptw_req_va <= walk_word.va;
-      ptw_req_asid <= walk_word.asid;
-      ptw_req_vmid <= walk_word.vmid;
-      ptw_req_sec <= walk_word.sec;
-    end
+  // walk request word
+  logic walk_clk;
+
+  clock_gate walk_gate (
+    .clk       (clk),
+    .enable    (walk_issue),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    ptw_req_id <= index_of(walk_choice);
+    ptw_req_va <= walk_word.va;
+    ptw_req_asid <= walk_word.asid;
+    ptw_req_vmid <= walk_word.vmid;
+    ptw_req_sec <= walk_word.sec;
   end
 
   // Descriptor fetches. The address, GPT base + 8 * PA[47:16], is added in the cycle after the
@@ -602,9 +610,20 @@ module miss_table
       gpt_req_id <= index_of(fetch_choice);
       fetch_key <= fetch_word;
     end
-    if (fetch_staged) begin
-      gpt_req_addr <= {gpt_base + 36'(fetch_key[31:9]), fetch_key[8:0]};
-    end
+  end
+
+  // fetch address
+  logic fetch_clk;
+
+  clock_gate fetch_gate (
+    .clk       (clk),
+    .enable    (fetch_staged),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    gpt_req_addr <= {gpt_base + 36'(fetch_key[31:9]), fetch_key[8:0]};
   end
 
   // Fill candidate. The next entry is chosen a cycle before it is loaded, and the candidate is
@@ -651,10 +670,18 @@ module miss_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_load) begin
-      fill <= fill_word;
-    end
+  // candidate word
+  logic fill_clk;
+
+  clock_gate fill_gate (
+    .clk       (clk),
+    .enable    (fill_load),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill <= fill_word;
   end
 
   assign fill_valid = fill_armed;
