@@ -118,6 +118,17 @@ export PORT_BUFFER := BUFx2_ASAP7_75t_$(firstword $(SYNTH_VT))
 export PLACE_DENSITY := 0.50
 export PLACE_RC_TARGET := 1.04
 export PLACE_TIMING_OVERFLOW := 30
+
+# Placement buffers
+#
+# The timing-driven round keeps the resizer's work: it takes out the 4,685
+# buffers of synthesis and the 2,232 that repair put on 904 nets (slew 897,
+# fanout 76, capacitance 26, long wires 334), and buffers every net again
+# for timing, with 6,432 buffers. Without it (place-p1, the same netlist)
+# placement ended at -102.9 ps of setup against +2.0 ps, with 490 more cells.
+# The fanout limit is ours, since the kit's Liberty has none. It makes the
+# reset, scan enable and clock enable nets, which reach thousands of flops,
+# into trees that repair can size for slew.
 export MAX_FANOUT := 24
 export SETUP_MARGIN_PS := 0
 export HOLD_CELLS := */HB*xp67_ASAP7_75t_*
@@ -131,15 +142,20 @@ export SETUP_REPAIR_MOVES := 1000
 # Clock tree
 #
 # The tree is our own, built in LVT with its wires estimated on M5. A leaf
-# of at most 16 registers within 24 um (width plus height) loads its driver
-# with about 8 fF of clock pins and 10 fF of wire, where BUFx4f and ICGx4
-# give 34 to 36 ps and a slew of 41 to 42 ps at TT, under the 60 ps limit
-# with room for the wire's own RC. A branch buffer drives at most 10 leaf
-# drivers (1.0 fF on a buffer, 2.3 fF on a gate) within 50 um. The macro
-# clock pin (25 fF) takes a BUFx6f, which matches the leaf delay at that load.
+# holds at most 24 registers within 36 um (width plus height): 11.8 fF of
+# clock pins (0.49 fF each) and about 12 fF of wire, where BUFx4f and ICGx4
+# give a slew of 50 ps at TT, under the 60 ps limit with room for the wire's
+# own RC. Each leaf driver then takes the smallest size whose output slew at
+# SS is at most 68 ps (about 45 ps at TT), so a light leaf runs on a small
+# cell whose delay comes close to that of a full one (47 to 54 ps at SS). A
+# branch buffer drives at most 10 leaf drivers within 50 um. The macro clock
+# pin (25 fF) takes a BUFx6f, which matches the leaf delay at that load.
 export CTS_WIRE_LAYER := M5
-export CTS_LEAF_COUNT := 16
-export CTS_LEAF_SPAN := 24
+export CTS_LEAF_COUNT := 24
+export CTS_LEAF_SPAN := 36
+export CTS_LEAF_SLEW_PS := 68
+export CTS_LEAF_SIZES := $(foreach size,BUFx2 BUFx3 BUFx4f BUFx6f,$(size)_ASAP7_75t_$(firstword $(SYNTH_VT)))
+export CTS_GATE_SIZES := $(foreach size,ICGx1 ICGx2 ICGx3 ICGx4,$(size)_ASAP7_75t_$(firstword $(SYNTH_VT)))
 export CTS_LEAF_BUFFER := BUFx4f_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_GATE_CELL := ICGx4_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_MACRO_BUFFER := BUFx6f_ASAP7_75t_$(firstword $(SYNTH_VT))
@@ -147,6 +163,7 @@ export CTS_BRANCH_COUNT := 10
 export CTS_BRANCH_SPAN := 50
 export CTS_BRANCH_BUFFER := BUFx12f_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_SUB_COUNT := 6
+export CTS_SUB_SPAN := 100
 export CTS_TREE_BUFFER := BUFx16f_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_$(firstword $(SYNTH_VT))
 export CTS_TRUNK_DISTANCE := 120

@@ -108,6 +108,112 @@ proc centroid {items} {
     return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
+# Leaves from the scan chains
+#
+# The stitch gathers the flops of one clock source into leaf-sized groups
+# and runs each chain through a group before the next. A leaf is therefore
+# cut from a run of consecutive chain flops of one source and one zone, in
+# parts of about equal size within the leaf's count and span, so that few
+# chain links join two leaves. A part of one or two flops joins the nearest
+# part of its source when both fit in one leaf, since a light leaf runs early.
+# Flops on no chain are clustered by location.
+set chain_position [dict create]
+set chains_report [open $results/reports/scan_chains.txt]
+set chain 0
+while {[gets $chains_report line] >= 0} {
+    if {[regexp {^chain ([0-9]+)} $line -> chain]} {
+        set index 0
+        continue
+    }
+    dict set chain_position [string trim $line] [list $chain $index]
+    incr index
+}
+close $chains_report
+
+proc span_of {items} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc chain_leaves {items max_count max_span} {
+    set on_chain {}
+    set loose {}
+    foreach item $items {
+        set name [[[lindex $item 2] getInst] getName]
+        if {[dict exists $::chain_position $name]} {
+            lassign [dict get $::chain_position $name] chain index
+            lappend on_chain [list $chain $index [zone_of $item] $item]
+        } else {
+            lappend loose $item
+        }
+    }
+
+    # Runs of consecutive chain flops in one zone
+    set runs {}
+    set run {}
+    set last ""
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $on_chain]] {
+        lassign $entry chain index zone item
+        if {$last ne "" && !([lindex $last 0] == $chain && [lindex $last 1] + 1 == $index \
+            && [lindex $last 2] eq $zone)} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $item
+        set last [list $chain $index $zone]
+    }
+    if {[llength $run]} {
+        lappend runs $run
+    }
+
+    # Parts of about equal size, split further where too wide
+    set parts {}
+    foreach run $runs {
+        set count [expr {int(ceil([llength $run] / double($max_count)))}]
+        for {set part 0} {$part < $count} {incr part} {
+            set first [expr {$part * [llength $run] / $count}]
+            set next [expr {($part + 1) * [llength $run] / $count}]
+            lappend parts {*}[cluster [lrange $run $first $next-1] $max_count $max_span]
+        }
+    }
+    if {[llength $loose]} {
+        lappend parts {*}[cluster_by_zone $loose $max_count $max_span]
+    }
+
+    # Light parts join a neighbour
+    set heavy {}
+    set light {}
+    foreach part $parts {
+        if {[llength $part] <= 2} {
+            lappend light $part
+        } else {
+            lappend heavy $part
+        }
+    }
+    foreach part $light {
+        set best ""
+        set best_span ""
+        for {set other 0} {$other < [llength $heavy]} {incr other} {
+            set union [concat $part [lindex $heavy $other]]
+            if {[llength $union] > $max_count || [zone_of [lindex $part 0]] ne [zone_of [lindex $heavy $other 0]]} continue
+            set span [span_of $union]
+            if {$span <= $max_span && ($best eq "" || $span < $best_span)} {
+                set best $other
+                set best_span $span
+            }
+        }
+        if {$best eq ""} {
+            lappend heavy $part
+        } else {
+            lset heavy $best [concat $part [lindex $heavy $best]]
+        }
+    }
+    set parts $heavy
+    return $parts
+}
+
 # Tree cells
 #
 # Each new cell drives a net of its own name with _net appended.
@@ -194,7 +300,7 @@ proc leaf_level {net prefix} {
     set sinks [concat $flops $macros]
 
     set index 0
-    foreach group [cluster_by_zone [lmap iterm $flops { item_of $iterm }] $leaf_count $leaf_span] {
+    foreach group [chain_leaves [lmap iterm $flops { item_of $iterm }] $leaf_count $leaf_span] {
         set inst [tree_cell $::env(CTS_LEAF_BUFFER) ${prefix}_leaf_$index [centroid $group]]
         drive [output_net $inst] $group
         lappend drivers [item_of [$inst findITerm A]]
@@ -212,7 +318,7 @@ proc leaf_level {net prefix} {
             lappend registers [item_of $iterm]
             lappend sinks $iterm
         }
-        set groups [cluster_by_zone $registers $leaf_count $leaf_span]
+        set groups [chain_leaves $registers $leaf_count $leaf_span]
         $gate swapMaster $gate_master
         place_cell $gate [centroid [lindex $groups 0]]
         lappend drivers [item_of [$gate findITerm CLK]]
@@ -262,15 +368,22 @@ if {$macro_count != $::env(CTS_MACRO_SINKS)} {
 }
 
 set spine_y [expr {$row_top + [microns 1]}]
-set core_width [expr {[$core xMax] - [$core xMin]}]
-proc along {fraction} {
-    return [expr {round([$::core xMin] + $fraction * $::core_width)}]
+
+# Regions hold equal numbers of leaf drivers rather than equal widths, since
+# the west quarter, with the walk table, has about twice the leaves of the
+# others, and its root ran 10 to 15 ps late under that load.
+set driver_xs [lsort -integer [lmap item $leaf_drivers { lindex $item 0 }]]
+set bounds [list [$core xMin]]
+for {set region 1} {$region < 4} {incr region} {
+    lappend bounds [lindex $driver_xs [expr {$region * [llength $driver_xs] / 4}]]
 }
+lappend bounds [$core xMax]
 
 set region_roots {}
+set region_xs {}
 for {set region 0} {$region < 4} {incr region} {
-    set x0 [along [expr {$region / 4.0}]]
-    set x1 [along [expr {($region + 1) / 4.0}]]
+    set x0 [lindex $bounds $region]
+    set x1 [lindex $bounds [expr {$region + 1}]]
     set members {}
     foreach item $leaf_drivers {
         set x [lindex $item 0]
@@ -280,32 +393,38 @@ for {set region 0} {$region < 4} {incr region} {
     }
     set branches [buffer_level [cluster_by_zone $members $::env(CTS_BRANCH_COUNT) \
         [microns $::env(CTS_BRANCH_SPAN)]] $::env(CTS_BRANCH_BUFFER) clk_branch_$region]
-    set subs [buffer_level [cluster $branches $::env(CTS_SUB_COUNT) [microns 1000]] \
+    set subs [buffer_level [cluster_by_zone $branches $::env(CTS_SUB_COUNT) [microns $::env(CTS_SUB_SPAN)]] \
         $::env(CTS_TREE_BUFFER) clk_sub_$region]
-    set root [tree_cell $::env(CTS_TREE_BUFFER) clk_region_$region [list [along [expr {($region + 0.5) / 4.0}]] $spine_y]]
+    set region_x [expr {($x0 + $x1) / 2}]
+    lappend region_xs $region_x
+    set root [tree_cell $::env(CTS_TREE_BUFFER) clk_region_$region [list $region_x $spine_y]]
     drive [output_net $root] $subs
     lappend region_roots [item_of [$root findITerm A]]
 }
 
 set arms {}
-foreach side {west east} first {0 2} fraction {0.25 0.75} {
-    set arm [tree_cell $::env(CTS_TREE_BUFFER) clk_arm_$side [list [along $fraction] $spine_y]]
+set arm_xs {}
+foreach side {west east} first {0 2} {
+    set arm_x [expr {([lindex $region_xs $first] + [lindex $region_xs $first+1]) / 2}]
+    lappend arm_xs $arm_x
+    set arm [tree_cell $::env(CTS_TREE_BUFFER) clk_arm_$side [list $arm_x $spine_y]]
     drive [output_net $arm] [lrange $region_roots $first [expr {$first + 1}]]
     lappend arms [item_of [$arm findITerm A]]
 }
-set centre [tree_cell $::env(CTS_TREE_BUFFER) clk_centre [list [along 0.5] $spine_y]]
+set centre_x [expr {([lindex $arm_xs 0] + [lindex $arm_xs 1]) / 2}]
+set centre [tree_cell $::env(CTS_TREE_BUFFER) clk_centre [list $centre_x $spine_y]]
 drive [output_net $centre] $arms
 
 # Trunk, with a repeater wherever a stretch would pass the set distance
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set stretch [microns $::env(CTS_TRUNK_DISTANCE)]
-set length [expr {abs([along 0.5] - [lindex $start 0]) + abs($spine_y - [lindex $start 1])}]
+set length [expr {abs($centre_x - [lindex $start 0]) + abs($spine_y - [lindex $start 1])}]
 set stages [expr {int(ceil($length / double($stretch)))}]
 set load [list [item_of [$centre findITerm A]]]
 for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
     set fraction [expr {$stage / double($stages)}]
-    set x [expr {round([lindex $start 0] + $fraction * ([along 0.5] - [lindex $start 0]))}]
+    set x [expr {round([lindex $start 0] + $fraction * ($centre_x - [lindex $start 0]))}]
     set repeater [tree_cell $::env(CTS_TREE_BUFFER) clk_trunk_$stage [list $x $spine_y]]
     drive [output_net $repeater] $load
     set load [list [item_of [$repeater findITerm A]]]

@@ -28,6 +28,47 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+proc find_master {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set master [$lib findMaster $name]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    utl::error FLW 57 "no master $name"
+}
+
+# Leaf drivers by load
+#
+# A leaf driver gets the smallest size whose output slew at SS stays under
+# the set limit, which is about 45 ps at TT. A light leaf then runs on a
+# small cell, whose delay at that load comes close to that of a full leaf on
+# an x4 cell, so the sizes even out the leaves' delays as well as saving
+# power.
+set resized [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set sizes $::env(CTS_GATE_SIZES)
+        set output GCLK
+    } elseif {[string match clk_leaf_* $name] || [string match clk_reg_leaf_* $name]} {
+        set sizes $::env(CTS_LEAF_SIZES)
+        set output Y
+    } else {
+        continue
+    }
+    foreach size $sizes {
+        $inst swapMaster [find_master $size]
+        if {[get_property [get_pins $name/$output] slew_max] <= $::env(CTS_LEAF_SLEW_PS)} break
+    }
+    dict incr resized [[$inst getMaster] getName]
+}
+dict for {size count} $resized {
+    utl::info FLW 56 "leaf drivers on $size: $count"
+}
+estimate_parasitics -placement
+
 # Leaf balancing
 #
 # Every clock pin lies at the same depth of the tree, but the wires from a
@@ -130,10 +171,12 @@ set added 0
 
 # Shared delay
 #
-# Where every group below a tree cell is early by at least one step, the
-# delay goes once in front of that cell instead of in front of each group.
-# Cells are taken from the port down, so each group's delay lands as high in
-# the tree as its neighbours allow.
+# The spread comes mostly from the wires above the branches, so the delay
+# goes in front of the highest tree cell whose groups are all early. Cells
+# are taken from the port down. A cell gets as many steps as the mean
+# deficit of its groups asks for, but never so many that its latest group
+# would pass the latest group of the tree. What is left, mostly the spread
+# of leaf loads, falls to the chains on single groups below.
 set groups [leaf_groups $macro_names]
 set means [dict create]
 dict for {unit pins} $groups {
@@ -159,14 +202,11 @@ set shared 0
 foreach cell [lsort -command {apply {{a b} {
     expr {[dict get $::depth $a] - [dict get $::depth $b]}
 }}} [dict keys $below]] {
-    set least ""
-    foreach unit [dict get $below $cell] {
-        set deficit [expr {$target - [dict get $means $unit] - [applied_delay $applied $unit]}]
-        if {$least eq "" || $deficit < $least} {
-            set least $deficit
-        }
-    }
-    set count [expr {int(floor(($least - $tolerance) / $step))}]
+    set deficits [lmap unit [dict get $below $cell] {
+        expr {$target - [dict get $means $unit] - [applied_delay $applied $unit]}
+    }]
+    set least [tcl::mathfunc::min {*}$deficits]
+    set count [expr {min(int(floor(($least + $spread) / $step)), round([mean $deficits] / $step))}]
     if {$count < 1} continue
     set inst [$block findInst $cell]
     delay_chain [get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName]] $count [location_of $cell]

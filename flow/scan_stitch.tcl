@@ -43,26 +43,88 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine through 4 um columns, east along the north half and back west
-# along the south half
-proc loop_order {flops middle column} {
-    set north {}
-    set south {}
+# Leaf-sized groups
+#
+# The tree gives each run of consecutive chain flops with one clock source
+# (a clock gate, or the clock itself) a leaf of its own. So the flops of each
+# source are gathered here into groups of at most a leaf's count and span,
+# and a chain passes through a group before it moves on. A link between two
+# leaves is a hold path across the leaves' skew, which the shift mode then
+# pays for with hold buffers.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return [$net getName]
+}
+
+proc split_group {items max_count max_span} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $max_count && $width + $height <= $max_span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_group [lrange $sorted 0 $half-1] $max_count $max_span] \
+        [split_group [lrange $sorted $half end] $max_count $max_span]]
+}
+
+proc leaf_groups {flops middle max_count max_span} {
+    set sources [dict create]
     foreach inst $flops {
         lassign [location $inst] x y
+        set side [expr {$y >= $middle ? "north" : "south"}]
+        dict lappend sources [list [clock_source $inst] $side] [list $x $y $inst]
+    }
+    set groups {}
+    dict for {key items} $sources {
+        lappend groups {*}[split_group $items $max_count $max_span]
+    }
+    return $groups
+}
+
+proc group_centre {group} {
+    set x 0
+    set y 0
+    foreach item $group {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# Serpentine through 4 um columns, east along the north half and back west
+# along the south half. Groups are ordered by their centres, and the flops
+# of a group along its longer side.
+proc loop_order {groups middle column} {
+    set north {}
+    set south {}
+    foreach group $groups {
+        lassign [group_centre $group] x y
         set band [expr {int($x / $column)}]
         if {$y >= $middle} {
-            lappend north [list $band [expr {$band % 2 ? -$y : $y}] $inst]
+            lappend north [list $band [expr {$band % 2 ? -$y : $y}] $group]
         } else {
-            lappend south [list [expr {-$band}] [expr {$band % 2 ? $y : -$y}] $inst]
+            lappend south [list [expr {-$band}] [expr {$band % 2 ? $y : -$y}] $group]
         }
     }
     set order {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $north]] {
-        lappend order [lindex $entry 2]
-    }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $south]] {
-        lappend order [lindex $entry 2]
+    foreach entry [concat [lsort -integer -index 0 [lsort -integer -index 1 $north]] \
+        [lsort -integer -index 0 [lsort -integer -index 1 $south]]] {
+        set group [lindex $entry 2]
+        set xs [lmap item $group { lindex $item 0 }]
+        set ys [lmap item $group { lindex $item 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        foreach item [lsort -integer -index $axis $group] {
+            lappend order [lindex $item 2]
+        }
     }
     return $order
 }
@@ -80,35 +142,53 @@ foreach inst [$block getInsts] {
 
 # Chains
 #
-# Chains 0 to 6 share the clk flops in balanced slices from west to east, and
-# chain 7 takes the clk_reg flops, so no chain crosses a domain. Each chain
-# loops through its slice, east along the north half and back along the
-# south half, so it starts and ends at the west side of its slice, and the
-# scan ports on the west edge reach the eastern slices over long wires. The
-# last flop of the loop that may end a chain (no synchronizer's first stage)
-# is moved to the end.
+# Chains 0 to 6 share the clk groups in slices of equal length from
+# west to east, and chain 7 takes the clk_reg flops, so no chain crosses a
+# domain. Each chain loops through its slice, east along the north half and
+# back along the south half, so it starts and ends at the west side of its
+# slice, and the scan ports on the west edge reach the eastern slices over
+# long wires. The last flop of the loop that may end a chain (no
+# synchronizer's first stage) is moved to the end.
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set column [expr {4 * $dbu}]
-set chains {}
-set core_flops [lsort -integer -index 0 [lmap inst [dict get $domains $::env(SCAN_CORE_CLOCK)] {
-    list [lindex [location $inst] 0] $inst
-}]]
+set leaf_count $::env(CTS_LEAF_COUNT)
+set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
+set core_groups [lsort -integer -index 0 [lmap group [leaf_groups [dict get $domains $::env(SCAN_CORE_CLOCK)] \
+    $middle $leaf_count $leaf_span] { list [lindex [group_centre $group] 0] $group }]]
 set core_chains [expr {$chain_count - 1}]
-set total [llength $core_flops]
+
+# Slices of equal length, a group at a slice's edge split between two chains
+set members {}
+set group_index 0
+foreach entry $core_groups {
+    foreach item [lindex $entry 1] {
+        lappend members [list $group_index $item]
+    }
+    incr group_index
+}
+set total [llength $members]
+set slices {}
+for {set slice 0} {$slice < $core_chains} {incr slice} {
+    set first [expr {$slice * $total / $core_chains}]
+    set last [expr {($slice + 1) * $total / $core_chains - 1}]
+    set parts [dict create]
+    foreach member [lrange $members $first $last] {
+        dict lappend parts [lindex $member 0] [lindex $member 1]
+    }
+    lappend slices [dict values $parts]
+}
+set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$chain == $register_chain} {
         set domain $::env(SCAN_REGISTER_CLOCK)
-        set members [dict get $domains $domain]
+        set groups [leaf_groups [dict get $domains $domain] $middle $leaf_count $leaf_span]
     } else {
         set domain $::env(SCAN_CORE_CLOCK)
-        set slice [expr {$chain < $register_chain ? $chain : $chain - 1}]
-        set first [expr {$slice * $total / $core_chains}]
-        set last [expr {($slice + 1) * $total / $core_chains - 1}]
-        set members [lmap entry [lrange $core_flops $first $last] { lindex $entry 1 }]
+        set groups [lindex $slices [expr {$chain < $register_chain ? $chain : $chain - 1}]]
     }
-    if {![llength $members]} { utl::error FLW 42 "scan chain $chain is empty" }
-    set order [loop_order $members $middle $column]
+    if {![llength $groups]} { utl::error FLW 42 "scan chain $chain is empty" }
+    set order [loop_order $groups $middle $column]
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         if {[may_end_chain [lindex $order $index] $domain]} break
     }
