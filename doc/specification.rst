@@ -622,7 +622,17 @@ outstanding entry descriptor        8       descriptor answer
 response queue slot words           32      S7 update of the slot
 control registers                   1       register write, reset
 syndrome registers                  1       recorded answer, clear, reset
+walk request word                   1       walk issued to the walker
+descriptor fetch address            1       fetch staged for the port
+fill candidate word                 1       next fill candidate loaded
+response queue replay request       2       replay offered to the arbiter
 ==================================  ======  =========================================
+
+The last five groups were gated for power after the RTL freeze (see RTL
+freeze). Each of their enables comes from registers, so the gate's enable pin,
+which is checked about 70 ps ahead of a flop's D pin, has slack to spare. A
+bank whose load condition comes from an input port in the same cycle, such as
+the walk answer on ``ptw_rsp_valid``, stays on the free clock.
 
 The macros are held off (``ce_in`` low) while ``scan_en`` is high. The scan
 ports are in the RTL and ``scan_out`` is 0 until the flow stitches the chains.
@@ -703,46 +713,58 @@ level      place                                      cell          count
 =========  =========================================  ============  ========
 root       at the pin                                 ``BUFx16f``   1
 trunk      along the north edge of the macro row      ``BUFx16f``   1
-centre     middle of the strip                        ``BUFx16f``   1
-arm        middle of the west and east halves         ``BUFx16f``   2
-region     middle of each quarter                     ``BUFx16f``   4
-sub        centroid of at most 6 branches             ``BUFx16f``   about 40
-branch     centroid of at most 10 leaves, 50 um       ``BUFx12f``   about 190
-leaf       centroid of at most 16 pins, 24 um         see below     about 1,400
+centre     between the two arms                       ``BUFx16f``   1
+arm        between its two regions                    ``BUFx16f``   2
+region     middle of each region                      ``BUFx16f``   4
+sub        centroid of at most 6 branches, 100 um     ``BUFx16f``   about 30
+branch     centroid of at most 10 leaves, 50 um       ``BUFx12f``   about 130
+leaf       a chain run of at most 24 pins, 36 um      see below     about 950
 =========  =========================================  ============  ========
 
 The trunk is unloaded: the root, the trunk repeater and the centre drive
 nothing but the next stage, so latency does not grow with the distance from
-the pin, and the east and west arms are mirror images. Tree cells that would
-fall on a macro are moved to the edge of its halo. Clock wires are estimated
-on M5.
+the pin. The four regions hold equal numbers of leaf drivers, not equal
+widths. The west end, with the walk table, has about twice the leaves of the
+other quarters, and with equal widths its region root ran 10 to 15 ps late
+under that load. Sub-regions never mix branches north and south of the macro
+row. Tree cells that would fall on a macro are moved to the edge of its halo.
+Clock wires are estimated on M5.
 
-A leaf driver is a ``BUFx4f`` for free registers and an ``ICGx4`` for gated
-ones. The two cells have the same delay and slew at every load a leaf sees
-(34 to 36 ps and 41 to 42 ps at TT for 20 fF), so gated and free registers
-are clocked at the same level and paths between them share every tree cell
-above the leaf, which gives them the full reconvergence credit. A leaf holds
-at most 16 registers within 24 um (width plus height), about 8 fF of clock
-pins and 10 fF of wire, which keeps the slew at every clock pin near 40 ps
-at TT against the limit of 60 ps. The registers of one clock gate are
-clustered by location, and the gate is cloned for each further cluster,
-with the same enable and test enable, so no gated leaf runs far. Leaves
-never mix registers north and south of the macro row. Each SRAM clock pin
-(25 fF) gets a ``BUFx6f`` of its own at the leaf level, which matches the
-leaf delay at that load, so the macros are clocked with the registers that
-launch into them and capture from them.
+Leaves follow the scan chains. The stitch gathers the flops of each clock
+source (one clock gate, or ``clk`` itself) into groups of at most 24 flops
+within 36 um and runs each chain through a group before it moves on. The
+tree then cuts its leaves from runs of consecutive chain flops of one source,
+in parts of about equal size, and merges a part of one or two flops into the
+nearest part of its source that has room. A chain link between two leaves
+is a hold path across their skew, and in route-06 such links took 1,460 hold
+buffers. A gate whose registers fall into more than one leaf is cloned for
+each further leaf, with the same enable and test enable.
+
+The leaf size comes from the Liberty. A full leaf carries 11.8 fF of clock
+pins (0.49 fF each) and about 12 fF of wire, where ``BUFx4f`` and ``ICGx4``
+give 50 ps of slew at TT, under the limit of 60 ps with room for the wire.
+Each leaf driver then takes the smallest size whose output slew at SS is at
+most 68 ps (about 45 ps at TT), from ``BUFx2``, ``BUFx3``, ``BUFx4f`` and
+``BUFx6f`` for free registers and ``ICGx1`` to ``ICGx4`` for gated ones. A
+light leaf therefore runs on a small cell whose delay at its load comes close
+to that of a full leaf, 40 to 54 ps at SS, so the sizes even out the leaves as
+well as saving power. Each SRAM clock pin (25 fF) gets a ``BUFx6f`` of its
+own at the leaf level, which matches the leaf delay at that load.
 
 After the tree, ``flow/cts_repair.tcl`` balances the leaves. The register
 and macro clock pins are grouped by their leaf driver. The target lies 30 ps
 below the latest group's mean SS arrival, so that a few late groups do not
-lengthen the whole tree. Where every group below a tree cell is early by more
-than a step, a chain of delay buffers (``BUFx4f``, about 22 ps each) goes
-once in front of that cell, and each group still more than 10 ps below the
-target then gets a chain of its own, in front of its clock gate for a gated
-group, so that the gate's enable keeps its time. The constraints are read
-again after the tree, before repair, so that the port budgets count from the
-mean register arrival. ``clk_reg`` has leaves of the same kind under one
-root buffer at their centroid.
+lengthen the whole tree. Most of the spread comes from the wires above the
+branches (branch inputs at 296 to 343 ps before this scheme), so delay goes
+first in front of tree cells, from the port down. A cell gets as many delay
+buffers (``BUFx4f``, about 22 ps each) as its groups' mean deficit asks for,
+but never so many that its latest group would pass the latest group of the
+tree. Each group still more than 10 ps below the target then gets a chain of
+its own, in front of its clock gate for a gated group, so that the gate's
+enable keeps its time. The constraints are read again after the tree, before
+repair, so that the port budgets count from the mean register arrival.
+``clk_reg`` has leaves of the same kind under one root buffer at their
+centroid.
 
 The block is one flat level, so its flat timing is the sign-off timing.
 
@@ -823,6 +845,34 @@ S5 ``wd_in``              +778.7 ps, 1     +783.6 ps, 1     +663.2 ps, 2     +53
 Synthesis has no wires, and its last gate drives all eight macros without a
 buffer. The placed figures come from ``make placed`` with the placement's wire
 estimate and include its buffers.
+
+A third change after freeze was made for power. ``make gate-coverage`` runs
+the bench's ``workload`` run on the RTL and counts, for every register that is
+clocked in every cycle, the cycles in which it takes a new value. Of 3,424
+free flops in 162 banks, the clock reached about 1,788 a cycle that loaded
+nothing. Five banks whose enables come from registers now sit behind clock
+gates of their own, 480 flops in all:
+
+====================================  =====  ==============================  ==========
+bank                                  flops  enable                          loads in
+====================================  =====  ==============================  ==========
+``outstanding.fill``                  208    ``fill_load``                   8.5%
+``replay_request``, ``replay_slot``   154    ``replay_load``, in each queue  5.0, 6.7%
+``ptw_req_va``, ``_asid``, ``_vmid``  73     ``walk_issue``                  5.1%
+``ptw_req_sec``, ``ptw_req_id``
+``gpt_req_addr``                      45     ``fetch_staged``                3.4%
+====================================  =====  ==============================  ==========
+
+The walk answer (``ptw_rsp_valid``), the descriptor answer (``gpt_rsp_valid``),
+the purge queue (``inv_req_valid``) and the lookup port entries load on an
+input port in the same cycle and stay free. ``fetch_key`` and ``gpt_req_id``
+load one cycle ahead of ``gpt_req_addr`` on another condition and stay on
+their enable. Every port behaves as before in every cycle. The bench, the
+mutants (29 of 30 killed, survivor 9 as before) and coverage (811 of 815
+lines, 301 of 304 branches) pass, and the four-state run passes. Synthesis
+gives 57,594 cells with 11,063 flops and 101 clock gates, against 57,474
+before: each changed module alone is smaller, and ABC maps the flat block a
+little differently.
 
 Budgets
 -------

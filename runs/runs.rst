@@ -284,6 +284,50 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 65,750
      - 9,475.8
      - ``route_06.rst``
+   * - clean-12
+     - 1fe8301
+     - release 1.2 again from an empty build folder (``make gds``), then the power check alone: 72.774 mW, clock network 9.577 mW
+     - -1.2 (flow's final STA)
+     - -0.001
+     - +3.0
+     - 0 (global route)
+     - 0 (detailed route)
+     - 65,608
+     - 9,461.0
+     - ``cts_05_chain_leaves.rst``, ``groute_repeat.rst``
+   * - groute-repeat
+     - 1fe8301
+     - clean-12's tree database through global route, twice alone at one and eight threads and twice as a whole stage: identical guides and figures
+     - -42.8
+     - -0.367
+     - -12.0
+     - 0
+     - not routed
+     - 65,472
+     -
+     - ``groute_repeat.rst``
+   * - place-p1
+     - 1fe8301 with trial scripts
+     - placed without the placer's kept buffers (``-keep_resize_below_overflow 0``)
+     - -102.9
+     - -21.1
+     - +9.7
+     - not routed
+     - not routed
+     - 61,152
+     - 8,886.9
+     - ``cts_05_chain_leaves.rst``
+   * - cts-05
+     - 1fe8301 with trial scripts (t5)
+     - tree stage with leaves cut from chain runs and sized by load: skew 39.7 ps at SS, 235 balancing and 697 hold buffers (142 on scan inputs)
+     - +0.5
+     - 0
+     - +3.7
+     - not routed
+     - not routed
+     - 62,829
+     -
+     - ``cts_05_chain_leaves.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
