@@ -97,8 +97,11 @@ In test mode (``test_mode`` high) both resets bypass their synchronizers.
 Scan
 ----
 
-There are eight chains of SDFH scan flops, stitched by location. Chains 0 to
-6 shift on ``clk`` and chain 7 on ``clk_reg``, at up to 100 MHz. Each chain
+There are eight chains of SDFH scan flops, stitched by location after
+global placement. Each chain passes through the flops of one clock gate, or
+of the free clock, in groups that the clock tree then drives as one leaf, so
+few links join two leaves. Chains 0 to 6 shift on ``clk`` and chain 7 on
+``clk_reg``, at up to 100 MHz. Each chain
 inverts between flops, so a chain of odd length returns its data inverted.
 
 ========  ===========  =================================  =====
