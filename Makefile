@@ -24,7 +24,7 @@ export RTL_INC := $(call design,inc)
 export RTL_DEFINES := $(call design,defines)
 
 .PHONY: all test kit synth floorplan scan_swap pdn place stitch placed tree cts groute droute eco final gds picture \
-        final-picture ci-flow check-stack check-floorplan sources early signoff own-checks clean FORCE
+        final-picture tree-picture ci-flow check-stack check-floorplan sources early signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture final-picture
@@ -204,6 +204,13 @@ final-picture: $(RESULTS)/final.png
 $(RESULTS)/final.png: $(call hashed,scripts/unit_picture.py $(RESULTS)/final.def $(KIT)/asap7.lyt)
 	$(call run,klayout -zz -r scripts/unit_picture.py -rd layout=$(RESULTS)/final.def \
 	  -rd lyt=$(KIT)/asap7.lyt -rd out=$@,final_picture)
+
+# The clk tree, drawn from its edges on a database after the tree (a picture)
+TREE_ODB ?= $(RESULTS)/final.odb
+tree-picture:
+	TREE_ODB=$(TREE_ODB) TREE_EDGES=$(RESULTS)/reports/clock_edges.txt $(OPENROAD) scripts/clock_tree_edges.tcl
+	klayout -zz -r scripts/clock_tree_picture.py -rd edges=$(RESULTS)/reports/clock_edges.txt \
+	  -rd die="$(FLOOR_DIE)" -rd out=$(RESULTS)/clock_tree.png
 
 # Floorplan and scan targets, on the placed design
 CHECK_ODB ?= $(RESULTS)/7_placed.odb
