@@ -106,11 +106,19 @@ module response_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replay_load) begin
-      replay_slot <= 4'(index_of(replay_choice));
-      replay_request <= replay_word;
-    end
+  // offered request and slot
+  logic replay_clk;
+
+  clock_gate replay_gate (
+    .clk       (clk),
+    .enable    (replay_load),
+    .scan_en   (scan_en),
+    .gated_clk (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    replay_slot <= 4'(index_of(replay_choice));
+    replay_request <= replay_word;
   end
 
   // slot states
