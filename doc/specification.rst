@@ -625,13 +625,14 @@ syndrome registers                  1       recorded answer, clear, reset
 walk request word                   1       walk issued to the walker
 descriptor fetch address            1       fetch staged for the port
 fill candidate word                 1       next fill candidate loaded
+response queue replay request       2       replay offered to the arbiter
 ==================================  ======  =========================================
 
-The last three groups were gated for power after the RTL freeze (see RTL
-freeze). Each of their enables comes from registers, so the gate's enable pin,
-which is checked about 70 ps ahead of a flop's D pin, has slack to spare. A
-bank whose load condition comes from an input port in the same cycle, such as
-the walk answer on ``ptw_rsp_valid``, stays on the free clock.
+The last four groups were gated for power after the RTL freeze (see RTL
+freeze). Each of their enables comes from registers, since the gate's enable
+pin is checked about 70 ps ahead of a flop's D pin. A bank whose load
+condition comes from an input port in the same cycle, such as the walk
+answer on ``ptw_rsp_valid``, stays on the free clock.
 
 The macros are held off (``ce_in`` low) while ``scan_en`` is high. The scan
 ports are in the RTL and ``scan_out`` is 0 until the flow stitches the chains.
@@ -849,13 +850,14 @@ A third change after freeze was made for power. ``make gate-coverage`` runs
 the bench's ``workload`` run on the RTL and counts, for every register that is
 clocked in every cycle, the cycles in which it takes a new value. Of 3,424
 free flops in 162 banks, the clock reached about 1,788 a cycle that loaded
-nothing. Three banks whose enables come from registers now sit behind clock
-gates of their own, 326 flops in all:
+nothing. Four banks whose enables come from registers now sit behind clock
+gates of their own, 480 flops in all:
 
 ====================================  =====  ==============================  ==========
 bank                                  flops  enable                          loads in
 ====================================  =====  ==============================  ==========
 ``outstanding.fill``                  208    ``fill_load``                   8.5%
+``replay_request``, ``replay_slot``   154    ``replay_load``, in each queue  5.0, 6.7%
 ``ptw_req_va``, ``_asid``, ``_vmid``  73     ``walk_issue``                  5.1%
 ``ptw_req_sec``, ``ptw_req_id``
 ``gpt_req_addr``                      45     ``fetch_staged``                3.4%
@@ -865,19 +867,23 @@ The walk answer (``ptw_rsp_valid``), the descriptor answer (``gpt_rsp_valid``),
 the purge queue (``inv_req_valid``) and the lookup port entries load on an
 input port in the same cycle and stay free. ``fetch_key`` and ``gpt_req_id``
 load one cycle ahead of ``gpt_req_addr`` on another condition and stay on
-their enable. The replay request of each response queue (154 flops, loaded
-in 5.0 and 6.7% of cycles) was gated too, but its enable comes through the
-arbiter's grant and kept only 71.9 ps of setup slack at SS at the tree stage
-of the first release run, under the 80 ps that a gate added for power must
-keep (its enable pin is checked about 70 ps ahead of a flop's D pin), so it
-went back to the free clock. The three gates keep 268.6 ps (fill), 321.5 ps
-(walk) and 592.5 ps (fetch) there.
+their enable.
 
-Every port behaves as before in every cycle. With the three gates the bench,
-the mutants (29 of 30 killed, survivor 9 as before) and coverage (812 of 816
-lines, 303 of 306 branches) pass, and so did the four-state run with all
-five. Synthesis gives 57,102 cells with 11,063 flops and 99 clock gates,
-against 57,474 cells before.
+A gate added for power must keep 80 ps of setup slack at SS at its enable
+pin at the tree stage, since that pin is checked about 70 ps ahead of a
+flop's D pin. In the release run route-07 (``make enable-slack``) the fill,
+walk and fetch gates keep 268.6, 321.5 and 592.5 ps, but the replay gates
+keep only 71.9 ps, because ``replay_load`` comes through the arbiter's grant.
+That is an open item in ``signoff/pending``. Taking the replay gates out
+again (run route-07b) left the first ECO round unable to route, so the
+release keeps them. The final database closes setup on every path through
+them.
+
+Every port behaves as before in every cycle. The bench, the mutants (29 of
+30 killed, survivor 9 as before) and coverage (811 of 815 lines, 301 of 304
+branches) pass, and so does the four-state run. Synthesis gives 57,594 cells
+with 11,063 flops and 101 clock gates, against 57,474 before. Each changed
+module alone is smaller, and ABC maps the flat block a little differently.
 
 Budgets
 -------
