@@ -224,3 +224,70 @@ Findings of the second review
        until the bridge held ``reg_ack`` back from the reset's first
        instant and sent the request again after it (RTL freeze changes in
        the specification)
+
+Findings of the power recovery review
+-------------------------------------
+
+The plan's power recovery for release 1.3 was reviewed against the budgets
+that it protects, from the plan, the release 1.2 run record and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - The first clock target needed about two thirds of the 807 balancing
+       buffers gone. Without balancing the tree had 72.4 ps of skew at SS
+       on estimates (cts-04), and routing and the ECO rounds added 24 ps
+       in route-06, about 96 ps against 80.
+     - Skew comes first: about 50 ps at the tree stage, port registers
+       within about 40 ps of the mean, port skew 50 ps at sign-off. The
+       spread is corrected above the branches, the clock target is 7.0 mW,
+       and at most 3,500 cells are added after placement.
+     - tree-stage trials in ``runs/cts_05_chain_leaves.rst`` (skew, port
+       registers and clock power before routing); route-07: 44.7 ps at the
+       tree stage, 54.7 ps final, port skew 24.7 ps, 5.95 mW
+   * - PR-2
+     - medium
+     - The plan quoted the clean run of release 1.2 as if it were route-06,
+       but the two took different global-route outcomes (skew 57.6 against
+       77.9 ps, setup +15.1 against +11.4 ps), a spread larger than the
+       margins.
+     - Both runs are named with their figures, setup and hold may not fall
+       below the lower of the two, and ideas are compared at the tree stage
+       or on runs with the same global-route outcome.
+     - ``runs/groute_repeat.rst``: global route twice at eight threads and
+       twice at one, and the whole stage twice, on one tree database
+   * - PR-3
+     - high
+     - Gating the walk answer, the descriptor answer or the purge queue
+       moves their check to a gate's enable pin, about 70 ps ahead of a
+       flop's D pin, on paths from input ports. The worst path of release
+       1.2 is ``ptw_rsp_valid`` into the walk answer at +11.4 ps.
+     - No bank whose enable comes from an input port is gated, and a new
+       gate keeps at least 80 ps of enable slack at SS at the tree stage.
+     - ``make enable-slack`` on route-07's tree stage: the fill, walk and
+       fetch gates keep 268.6 to 592.5 ps, the replay gates 71.9 ps, open
+       in ``signoff/pending``
+   * - PR-4
+     - low
+     - A mean arrival of 320 ps needs 68 to 76 ps off an eight-level tree,
+       which only taking balancing out reaches, against PR-1.
+     - No insertion target in this release. The mean arrival may not rise,
+       and the plan's 300 ps stays open.
+     - mean arrival at SS in route-07's record: 390.4 ps against 387.5 and
+       395.7 ps for release 1.2
+   * - PR-5
+     - medium
+     - Stitching the chains again after the tree leaves CI checking chains
+       that are later replaced, or puts the tree into CI past its time.
+     - The chains are stitched once, after global placement, in groups that
+       the tree then takes as leaves.
+     - ``make hold-classes`` on route-07 (198 hold buffers on scan inputs,
+       against 1,460), and the CI floorplan check of the chains

@@ -4,8 +4,11 @@ Smiltene-TLB integration notes
 Smiltene-TLB is handed to chip integration as a hard block, ``smiltene_tlb``,
 one flat level of 411.912 x 82.620 um with its twelve SRAM macros in one row
 inside the outline. It uses the metal layers M1 to M7 and nothing above. The
-figures in these notes come from the release run (route-06, release 1.2,
-``runs/route_06.rst``), which signed the block off.
+figures in these notes come from the release run route-06 (release 1.2,
+``runs/route_06.rst``), which signed the block off. Release 1.3 (route-07,
+``runs/route_07.rst``) changes the clock tree and adds clock gates, and its
+figures follow under Release 1.3. It is not signed off, because its run's
+``record`` check still compared it with release 1.2's figures.
 
 Pins
 ----
@@ -220,3 +223,35 @@ its report::
 In shift mode OpenSTA passes no clock through a clock gate whose test
 enable is held at 1, so the registers behind the gates show as
 unconstrained in that session. Sign-off times them.
+
+Release 1.3
+-----------
+
+route-07 keeps every pin, budget, mode and view of release 1.2. What the
+top sees differently:
+
+=======================================  ======================  ======================
+figure                                   route-06                route-07
+=======================================  ======================  ======================
+``clk`` mean insertion at SS, TT, FF     387.5, 304.6, 257.6 ps  390.4, 306.3, 258.4 ps
+``clk`` skew at SS, FF (``check-skew``)  77.9, 64.7 ps           54.7, 45.1 ps
+port registers from the mean at SS       47.5 ps                 24.7 ps
+``clk_reg`` insertion at SS              77.2 ps                 86.5 ps
+clock slew at TT, worst pin              34.8 ps                 58.5 ps
+power on the workload at TT              72.8 mW                 68.4 mW
+static drop, VDD and VSS                 1.79, 1.92%             1.91, 1.74%
+=======================================  ======================  ======================
+
+The worst setup path is now the input ``inv_req_asid[1]`` into the purge
+queue, with 7.7 ps at SS, and the clock-to-output times at the smallest load
+reach 865.8 ps at SS. The scan chains keep their lengths, and each now runs
+through the flops of one clock gate at a time. ``make handoff`` ran on
+route-07 with no failed check::
+
+    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 62695 instances
+    clock-to-output at the smallest load: SS 176.1 to 865.8 ps, TT 124.5 to 666.7 ps, FF 95.5 to 547.9 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
+    shift constraints check_setup: Warning: There are 8721 unconstrained endpoints.
+    0 failures
+
+The unconstrained endpoints in the shift session are the registers behind
+the 101 clock gates, as described above.

@@ -902,3 +902,33 @@ Port budgets count from the mean clock arrival at the registers.
 
 SLVT cells may be at most 28% of the cells. LVT is the default, and placement
 used 0.25% SLVT.
+
+Power. Release 1.3 recovers power without giving up any requirement or
+margin. Release 1.2 was measured twice: route-06, and a clean run of its
+last commit that took another global-route outcome (setup +15.1 ps, hold
++1.9 ps, core skew 57.6 ps, port skew 20.7 ps, mean arrival 395.7 ps,
+72.77 mW, of which 9.58 mW in the clock network). Its targets, on the
+release run and the workload's activity:
+
+==============================================  =====================  ==================================
+figure                                          release 1.2            release 1.3
+==============================================  =====================  ==================================
+clock network power (``clock_power_mw``)        9.58 mW                at most 7.0 mW
+standard-cell power (``power_mw`` less macros)  21.9 mW                at most 18.5 mW
+cells added after placement                     5,085                  at most 3,500
+hold buffers on scan inputs                     1,460                  at most 300
+setup at SS, hold at FF                         +11.4 and +15.1 ps,    no lower than +11.4 and +1.9 ps
+                                                +2.9 and +1.9 ps
+core skew at SS                                 77.9 and 57.6 ps       at most 80 ps, about 50 ps at the
+                                                                       tree stage
+clock port skew                                 47.5 and 20.7 ps       at most 50 ps, port registers within
+                                                                       about 40 ps of the mean at the tree
+                                                                       stage
+mean clock arrival at SS                        387.5 and 395.7 ps     no higher
+enable slack of a gate added for power          none added             at least 80 ps at the tree stage
+==============================================  =====================  ==================================
+
+The clock target rests on the tree-stage trials of ``runs/cts_05_chain_leaves.rst``.
+Balancing buffers, gate clones and branches fall with larger leaves that
+follow the chains, and the scan hold buffers with the chain links that join
+two leaves. The results of route-07 stand in the README.

@@ -328,6 +328,28 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 62,829
      -
      - ``cts_05_chain_leaves.rst``
+   * - route-07
+     - 8acb631
+     - release 1.3: one ``make signoff`` from an empty build folder (SIGNOFF FAIL on record alone, every own check passed), then ``make handoff``
+     - +7.7
+     - 0
+     - +2.3
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds and deck)
+     - 62,683
+     - 9,049.9
+     - ``route_07.rst``
+   * - route-07b
+     - f31919a
+     - release 1.3 without the replay gates: stopped in the first ECO round, 132 shorts left after three route attempts
+     - -27.1 (routed, before the ECO)
+     - -0.957
+     - -2.4
+     - 0 (global route)
+     - 132 (ECO route)
+     -
+     -
+     - ``route_07.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 

@@ -10,97 +10,117 @@ granule-transition purges. The block is built in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) on metal layers M1 to M7 only, with twelve SRAM macros, as one
 flat level.
 
-![Routed layout of route-06: registers by unit, macros, M6 and M7 straps](runs/route_06.png)
+![Routed layout of route-07: registers by unit, macros, M6 and M7 straps](runs/route_07.png)
 
-Release 1.2 is the run route-06 (`runs/route_06.rst`): `make droute` on a
-clean checkout of commit 06a63b9 with an empty build folder, then
-`make signoff` on the same build folder from commit 66b5bac, which changed
-only the ECO stage, the open items and run records, so no stage before the
-ECO ran again. **The block is signed off:** `signoff run` gave
-`SIGNOFF PASS` with 28 checks passed, and every own check passed. Two own
-items stay open in `signoff/pending` after three attempts each (clock
-insertion and placement bands, below), so `signoff run --release` was not
-run. Release 1.1 (route-05, `SIGNOFF FAIL` on setup by 2.8 ps) and release
-1.0 (route-04) are recorded in `runs/route_05.rst` and `runs/route_04.rst`.
+Release 1.3 is the run route-07 (`runs/route_07.rst`): one `make signoff`
+on a clean checkout of commit 8acb631 with an empty build folder, then
+`make handoff`. It recovers power: the block takes 68.40 mW on the
+workload against 72.77 mW, the clock network 5.95 mW against 9.58 mW. The
+clock tree now cuts its leaves from the scan chains and sizes each leaf
+driver by its load, and three register banks have clock gates of their own.
+**Release 1.3 is not signed off:** `signoff run` gave `SIGNOFF FAIL` on the
+`record` check alone, because `runs/signoff.csv` at 8acb631 still held
+release 1.2's figures and power and cell area moved by more than its 2% as
+intended. Every other check and every own check passed, and
+`runs/signoff.csv` now holds route-07's figures. Four items stand open in
+`signoff/pending` (below). Release 1.2 (route-06, `SIGNOFF PASS`) and the
+earlier releases are recorded in `runs/`.
 
 ## RTL freeze and the changes since
 
 The RTL was frozen at commit cdece66 with `WALK_DEPTH` 8 and the outline
 fixed as `FLOOR_DIE` (die 411.912 x 82.620 um, core 407.592 x 78.300 um).
-Two changes have been made since, each for a reason that stood at freeze,
-and the specification's section RTL freeze gives both with their figures.
-The register bridge no longer loses a write that a core reset cuts (the
-bench's sweep of 16 points now passes at all of them), and the S1 and S5
-enables come from registered state in fewer levels. The outline is
-unchanged: the scan netlist starts at 50.0% of the core.
+Three changes have been made since, each for a reason from a report or a
+failing test, and the specification's section RTL freeze gives them with
+their figures. The register bridge no longer loses a write that a core reset
+cuts (the bench's sweep of 16 points now passes at all of them), the S1 and
+S5 enables come from registered state in fewer levels, and, for power in
+release 1.3, three register banks that load in 3 to 9% of the workload's
+cycles (the fill candidate, the walk request and the fetch address, 326
+flops) have clock gates of their own. The outline is unchanged: the scan
+netlist starts at 50.0% of the core.
 
 ## Targets and results
 
-Figures come from route-06's sign-off run and own checks. Bench figures come
-from the same run.
+Figures come from each release run's sign-off run and own checks, route-06
+for release 1.2 and route-07 for release 1.3.
 
-| target | required | measured | from |
+| target | required | release 1.2 (route-06) | release 1.3 (route-07) |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +11.4 ps (func), from `ptw_rsp_valid` to the outstanding table; +142.1 ps at TT, +206.1 ps at FF | route-06 |
-| S1 and S5 into the macros | setup >= 0 | S1 +73.6 ps, S5 +264.7 ps on the final extraction | `make macro-paths`, route-06 |
-| hold at every corner, both modes | >= 0 | +2.9 ps at FF, +7.0 ps at TT, +14.0 ps at SS | route-06 |
-| core clock skew, macro clock pins included | <= 80 ps | 77.9 ps at SS, 64.7 ps at FF; sign-off's figure 76.1 ps | `check-skew`, route-06 |
-| clock insertion at SS | about 300 ps | mean 387.5 ps (366.2 to 444.1 ps), open | route-06 |
-| clock slew at TT | <= 60 ps | 34.8 ps, 0 of 11,063 clock pins over | route-06 |
-| clock port skew at SS | <= 50 ps | 47.5 ps over 866 port registers | route-06 |
-| slew and capacitance at SS, TT, FF | Liberty's and 320 ps | 0 pins over; worst slew 292.8 ps at SS | route-06 |
-| hit lookups per cycle, both ports | >= 0.99 | 1.0 | bench, `workload` |
-| lookup latency, hitting both caches | <= 8 cycles | 8 | bench, `latency` |
-| SLVT share of cells | <= 28% | 1.88% | `check-slvt`, route-06 |
-| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um die (34,032 um2), 4.99:1, 50.0% | `check-floorplan`, route-06 |
-| standard cells | about 48,000 placed (the statement's estimate) | see below | |
-| macros | twelve, 7,724.6 um2 | twelve, 7,724.6 um2 | route-06 |
-| pin edges, macro order, scan chains, layers | as the plan | pass | `check-floorplan`, route-06 |
-| global route | no overflow | 0 | route-06 |
-| detailed route on M1 to M7 | no violation | 0, and 0 after each ECO round | route-06 |
-| LVS, routing | clean | pass, 0 opens and 0 shorts | route-06 |
-| DRC | no class beyond a stock block's | pass on the 76 of 378 windows that the deck drew | route-06 |
-| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | route-06 |
-| static IR drop per rail | <= 3% | VSS 1.92% (13.4 mV at a macro clock buffer, 146.8, 62.1 um), VDD 1.79% (12.6 mV at 176.6, 61.3 um), at 72.8 mW on the workload (macros by their Liberty and the per-macro figures, an estimate) | route-06 |
-| GDS without M8, M9, V7, V8 | no shape | pass | `check-gds-layers`, route-06 |
-| scan chains | eight, shift through every chain | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 | `make scan-shift`, route-06 |
-| control outputs after reset | never unknown | pass on the synthesized netlist | `make four-state`, route-06 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (survivor 9 equivalent), 20 of 20 | route-06 |
-| RTL coverage (held from RTL freeze) | 90% lines and branches | 99.5% lines, 99.0% branches | route-06 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +11.4 ps | +7.7 ps, `inv_req_asid[1]` into the purge queue; +122.4 ps at TT, +176.9 ps at FF |
+| S1 and S5 into the macros | setup >= 0 | S1 +73.6 ps, S5 +264.7 ps | S1 +107.1 ps, S5 +261.7 ps (`make macro-paths`) |
+| hold at every corner, both modes | >= 0 | +2.9 ps at FF | +2.3 ps at FF, +9.5 ps at TT, +14.0 ps at SS |
+| core clock skew, macro clock pins included | <= 80 ps | 77.9 ps at SS (`check-skew`) | 54.7 ps at SS, 45.1 ps at FF (`check-skew`); sign-off's figure 50.8 ps |
+| clock insertion at SS | about 300 ps | mean 387.5 ps, open | mean 390.4 ps (371.4 to 426.1 ps), open |
+| clock slew at TT | <= 60 ps | 34.8 ps | 58.5 ps, 0 of 11,063 clock pins over |
+| clock port skew at SS | <= 50 ps | 47.5 ps | 24.7 ps over 869 port registers |
+| slew and capacitance at SS, TT, FF | Liberty's and 320 ps | 0 over, worst 292.8 ps | 0 over, worst 281.1 ps |
+| hit lookups per cycle, both ports | >= 0.99 | 1.0 | 1.0 (bench, `workload`) |
+| lookup latency, hitting both caches | <= 8 cycles | 8 | 8 (bench, `latency`) |
+| SLVT share of cells | <= 28% | 1.88% | 0.92% (`check-slvt`) |
+| outline | 5:1 at 50% starting utilization | 411.912 x 82.620 um, 50.0% | unchanged, 50.2% (`check-floorplan`) |
+| macros | twelve, 7,724.6 um2 | twelve | twelve |
+| pin edges, macro order, scan chains, layers | as the plan | pass | pass (`check-floorplan`) |
+| global route | no overflow | 0 | 0 |
+| detailed route on M1 to M7 | no violation | 0 | 0, and 0 after each ECO round |
+| LVS, routing | clean | pass | pass, 0 opens and 0 shorts |
+| DRC | no class beyond a stock block's | pass on 76 of 378 windows | pass on 76 windows, and on 208 of 378 over five draws |
+| netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | pass |
+| static IR drop per rail | <= 3% | VSS 1.92%, VDD 1.79% | VDD 1.91% (13.4 mV at a macro clock buffer), VSS 1.74%, at 68.4 mW (macros by their Liberty and the per-macro figures, an estimate) |
+| GDS without M8, M9, V7, V8 | no shape | pass | pass (`check-gds-layers`) |
+| scan chains | eight, shift through every chain | pass, 3,201 cycles | pass, 3,201 cycles, chains of 1,568 to 1,569 flops and 78 (`make scan-shift`) |
+| control outputs after reset | never unknown | pass | pass on the synthesized netlist (`make four-state`) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30 (survivor 9 equivalent), 20 of 20 |
+| RTL coverage | 90% lines and branches | 99.5%, 99.0% | 99.5% lines, 99.0% branches |
+
+Release 1.3's own targets, from the specification:
+
+| target | release 1.2 | release 1.3 target | release 1.3 (route-07) |
+|---|---|---|---|
+| clock network power (`clock_power_mw`) | 9.58 mW | at most 7.0 mW | 5.95 mW |
+| standard-cell power (`power_mw` less `macro_power_mw`) | 21.9 mW | at most 18.5 mW | 17.58 mW |
+| cells added after placement | 5,085 | at most 3,500 | 2,345 (60,338 placed, 62,683 final) |
+| hold buffers on scan inputs | 1,460 | at most 300 | 198 of 792 (`make hold-classes`) |
+| setup at SS / hold at FF | +11.4 and +15.1 / +2.9 and +1.9 ps | no lower than +11.4 / +1.9 ps | +7.7 ps (missed, open) / +2.3 ps |
+| core skew at SS | 77.9 and 57.6 ps | at most 80 ps, about 50 ps at the tree stage | 54.7 ps; 44.7 ps at the tree stage |
+| clock port skew | 47.5 and 20.7 ps | at most 50 ps, port registers within about 40 ps of the mean at the tree stage | 24.7 ps; 15.6 ps at the tree stage |
+| mean clock arrival at SS | 387.5 and 395.7 ps | no higher | 390.4 ps: above route-06's, below the clean run's |
+| enable slack of gates added for power, tree stage | | at least 80 ps | fill 268.6, walk 321.5, fetch 592.5 ps; replay 71.9 ps (missed, open) |
+
+The two figures for release 1.2 are route-06 and a clean run of its last
+commit, which took another global-route outcome (the specification's
+section Budgets gives both).
 
 Cells, with the statement's estimate, the plan corrected at trial synthesis,
 and what the runs measured:
 
-| cells | estimate | corrected plan (`WALK_DEPTH` 8) | measured (route-06) |
-|---|---|---|---|
-| synthesized | | 57,096 | 57,474 |
-| placed | about 48,000 | about 58,300 | 60,665 |
-| added after placement: clock, delay, hold and repair buffers | | kept low | 5,085, among them 2,179 hold buffers (1,460 on scan inputs, 724 on data, 1 on a macro) and 807 clock delay buffers |
+| cells | estimate | corrected plan (`WALK_DEPTH` 8) | route-06 | route-07 |
+|---|---|---|---|---|
+| synthesized | | 57,096 | 57,474 | 57,594 |
+| placed | about 48,000 | about 58,300 | 60,665 | 60,338 |
+| added after placement | | kept low | 5,085 | 2,345, among them 792 hold buffers and 274 clock balancing buffers |
 
 ## What is closed and what is open
 
-Every target that sign-off and the own checks judge passed in route-06,
-with DRC run on a sample of the die's windows. Setup, the
-last miss of release 1.1, now closes because the ECO rounds repair setup by
-sizing alone and read the routed extraction again after each pass
-(`runs/eco_09_sizing.rst`). Pin swaps and buffers had let each round count
-gains on nets that it judged without their wires.
+Every requirement that sign-off and the own checks judge passed in
+route-07. The one failed check, `record`, compared the run with release
+1.2's recorded figures. No run of release 1.3 has yet given `SIGNOFF PASS`.
 
-Two items of the plan, not of the requirements, stay in `signoff/pending`
-with their figures after three attempts each: the clock insertion of about
-388 ps at SS against the plan's 300 ps, and the placement, which does not
-hold the units to the plan's bands. The core clock skew (77.9 ps against
-80 ps) and the clock port skew (47.5 ps against 50 ps) pass with little
-margin. They rose from 56.4 and 20.7 ps in route-05 after routing and the
-ECO rounds, and the cause was not traced.
+Four items stand in `signoff/pending` with their figures:
+- setup at SS of +7.7 ps against the +11.4 ps that this release was to
+  keep, on an input path into the purge queue, from one run;
+- the replay gates' enable slack of 71.9 ps at the tree stage against
+  80 ps. Taking them out (route-07b) left the first ECO round unable to
+  route, so they stay;
+- the clock insertion of about 390 ps against the plan's 300 ps, and the
+  placement bands, both plan items with three attempts each.
 
-The release run is two make commands on one build folder (`make droute`
-at 06a63b9, `make signoff` at 66b5bac). Each stage runs again when the
-content of an input changes, and the second command began at the ECO
-stage, so every earlier stage's inputs were the same at both commits.
-Global route does not repeat exactly at eight threads (route-05 and
-route-06 parted there on the same inputs), so a new run from an empty
-build folder can end with other figures.
+The clock slew at TT rose to 58.5 ps against 60 ps, because the heaviest
+leaves already sit on `ICGx4`, the largest gate in the sizing list. The ECO
+stage's retry after a failed route (route-07b) had never run before and
+did not recover. Global route repeated exactly on this machine at one and
+at eight threads (`runs/groute_repeat.rst`), so route-05 and route-06 parted
+for a reason that was not found here.
 
 ## Layout of the repository
 
@@ -108,6 +128,7 @@ build folder can end with other figures.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; the top is `smiltene_tlb` |
 | `tb/` | the self-checking testbench and its reference model |
+| `tests/cases/` | planted faults for each own check, and their generators |
 | `model/` | two Murphi models of the purge, walk and fill protocol |
 | `constraints/` | the SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
@@ -134,6 +155,11 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make signoff` | the full `signoff run` on the final database and GDS, then every own check; it fails if any of them failed |
 | `make own-checks` | the project's own checks on the final database: floorplan, SLVT share, core skew, GDS layers, scan shift, four-state run |
 | `make hold-classes` | hold buffers of a database by the pins that they end on (a report) |
+| `make power-classes` | power and cells by class (tree levels, balancing, gates, registers, placement and hold buffers, logic), from sign-off's table (`POWER_TABLE`) or the timer (a report) |
+| `make gate-coverage` | free register banks by how rarely they load in the bench's workload (a report) |
+| `make enable-slack` | setup slack at the enable pins of the clock gates added for power, against 80 ps at the tree stage |
+| `make tree-picture` | the clk tree drawn from its edges |
+| `make check-cases`, `make check-cases-ci` | every own check run on its planted fault in `tests/cases/`; a case passes only when its check fails (CI runs the cheap ones) |
 | `make macro-paths` | the S1 and S5 paths into the macros on the final extraction (a report) |
 | `make handoff` | the hand-off views (`doc/integration.rst`) |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
@@ -145,22 +171,19 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
-`make ci-flow` side by side; on a clean checkout of 2a19b1e with an empty
-HOME it passed in 21.4 minutes on an otherwise idle machine (global
-placement 10.4 of them), on 2424e38 in 31.4 minutes beside the release
-run, on 28f53d3 in 28.8 minutes, on 66b5bac in 31.7 minutes beside the
-release run, and on c5716c8, whose successor changes only a run record, in
-31.2 minutes. From an empty build folder at eight threads, release 1.0 (route-04)
-took 2 hours 44 minutes to the GDS with one ECO round: 2 minutes for
-synthesis, 13 for global placement, 6 for stitching, legalization and
-repair, 22 for the clock tree and its repair, 33 for global route with its
-repair, 50 for detailed route, 29 for the ECO round and 6 for the final
-stage and the GDS. `signoff run` then took 41 minutes and `make handoff`
-10. Release 1.1 (route-05) ran beside side trials and took 3 hours 36
-minutes, 65 of them for the two ECO rounds, and `signoff run` 49 minutes.
-Release 1.2 (route-06), beside a side trial and CI, took 3 hours 43
-minutes of stage time to the GDS, 75 of them for the two ECO rounds, and
-`signoff run` 35 minutes.
+`make ci-flow` side by side, then runs `make check-cases-ci` on the placed
+database. On a clean checkout of 8acb631 with an empty HOME it passed in
+20.3 minutes beside the release run; earlier runs without the cases took
+21.4 to 31.7 minutes. From an empty build folder at eight threads, release
+1.3 (route-07) took 84 minutes of stage time to the GDS beside other runs:
+1 minute for synthesis, 9 for global placement, 4 for stitching,
+legalization and repair, 8 for the clock tree and its repair, 8 for global
+route with its repair, 22 for detailed route, 28 for the two ECO rounds and
+3 for the final stage and the GDS. The whole `make signoff`, sign-off and
+own checks included, took 1 hour 47 minutes, and `make handoff` about
+20 minutes beside the DRC draws. Release 1.2 (route-06) took 3 hours 43
+minutes of stage time to the GDS, and a clean run of its last commit on
+this machine 93 minutes.
 
 ## Technology change
 
