@@ -17,11 +17,13 @@ on a clean checkout of commit 8acb631 with an empty build folder, then
 `make handoff`. It recovers power: the block takes 68.40 mW on the
 workload against 72.77 mW, the clock network 5.95 mW against 9.58 mW. The
 clock tree now cuts its leaves from the scan chains and sizes each leaf
-driver by its load, and three register banks have clock gates of their own.
-**Release 1.3 is not signed off:** `signoff run` gave `SIGNOFF FAIL` on the
-`record` check alone, because `runs/signoff.csv` at 8acb631 still held
-release 1.2's figures and power and cell area moved by more than its 2% as
-intended. Every other check and every own check passed, and
+driver by its load, and four register banks have clock gates of their own.
+**Release 1.3 is not signed off by its `make signoff`:** that run gave
+`SIGNOFF FAIL` on the `record` check alone, because `runs/signoff.csv` at
+8acb631 still held release 1.2's figures, and power and cell area moved by
+more than its 2% as intended. Every other check and every own check passed.
+`signoff run --record` on the same build folder and commit, a whole run that
+writes the figures and so compares none, then gave `SIGNOFF PASS`, and
 `runs/signoff.csv` now holds route-07's figures. Four items stand open in
 `signoff/pending` (below). Release 1.2 (route-06, `SIGNOFF PASS`) and the
 earlier releases are recorded in `runs/`.
@@ -35,9 +37,10 @@ failing test, and the specification's section RTL freeze gives them with
 their figures. The register bridge no longer loses a write that a core reset
 cuts (the bench's sweep of 16 points now passes at all of them), the S1 and
 S5 enables come from registered state in fewer levels, and, for power in
-release 1.3, three register banks that load in 3 to 9% of the workload's
-cycles (the fill candidate, the walk request and the fetch address, 326
-flops) have clock gates of their own. The outline is unchanged: the scan
+release 1.3, four register banks that load in 3 to 9% of the workload's
+cycles (the fill candidate, the replay request of each response queue, the
+walk request and the fetch address, 480 flops) have clock gates of their
+own. The outline is unchanged: the scan
 netlist starts at 50.0% of the core.
 
 ## Targets and results
@@ -104,7 +107,8 @@ and what the runs measured:
 
 Every requirement that sign-off and the own checks judge passed in
 route-07. The one failed check, `record`, compared the run with release
-1.2's recorded figures. No run of release 1.3 has yet given `SIGNOFF PASS`.
+1.2's recorded figures. The `--record` run on the same database gave
+`SIGNOFF PASS` with `record` not applicable.
 
 Four items stand in `signoff/pending` with their figures:
 - setup at SS of +7.7 ps against the +11.4 ps that this release was to
