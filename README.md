@@ -178,7 +178,7 @@ its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side, then runs `make check-cases-ci` on the placed
 database. On clean checkouts with an empty HOME it passed on 8acb631 in
 20.3 minutes beside the release run, and on 6728e23 in 23.7 minutes beside
-the DRC draws; earlier runs without the cases took 21.4 to 31.7 minutes. From an empty build folder at eight threads, release
+a sign-off run; earlier runs without the cases took 21.4 to 31.7 minutes. From an empty build folder at eight threads, release
 1.3 (route-07) took 84 minutes of stage time to the GDS beside other runs:
 1 minute for synthesis, 9 for global placement, 4 for stitching,
 legalization and repair, 8 for the clock tree and its repair, 8 for global
