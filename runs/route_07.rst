@@ -39,7 +39,12 @@ was::
 
 ``record`` has nothing to compare in a run that writes the figures. So the
 release database passed every sign-off check in a whole run, while the
-``make signoff`` of the release failed the comparison with the old figures.
+``make signoff`` of the release failed the comparison with the old figures. A whole ``signoff run`` on the same build folder, from a checkout of
+42a1715 (the recorded figures; every flow input as at 8acb631), then gave::
+
+    SIGNOFF PASS smiltene_tlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks were not run again there; they passed in the release run.
 
 Flow
 ----
@@ -222,7 +227,9 @@ at 8acb631 with the replay gates, and the main branch went back to them
 Not run or not checked
 ----------------------
 
-- No second ``make signoff`` with the recorded figures.
+- No second ``make signoff``: the pass with the recorded figures is a
+  ``signoff run`` at 42a1715 on the release run's build folder, not one
+  command from an empty folder.
 - 170 of the 378 DRC windows.
 - The cause of route-07b's ECO routing failure.
 - After the release run, a ``make macro-paths`` started from another

@@ -23,8 +23,10 @@ driver by its load, and four register banks have clock gates of their own.
 8acb631 still held release 1.2's figures, and power and cell area moved by
 more than its 2% as intended. Every other check and every own check passed.
 `signoff run --record` on the same build folder and commit, a whole run that
-writes the figures and so compares none, then gave `SIGNOFF PASS`, and
-`runs/signoff.csv` now holds route-07's figures. Four items stand open in
+writes the figures and so compares none, then gave `SIGNOFF PASS`, and a
+whole `signoff run` on that build folder from 42a1715, which holds those
+figures and the same flow, gave `SIGNOFF PASS` with 29 checks passed,
+`record` among them. Four items stand open in
 `signoff/pending` (below). Release 1.2 (route-06, `SIGNOFF PASS`) and the
 earlier releases are recorded in `runs/`.
 
@@ -107,8 +109,9 @@ and what the runs measured:
 
 Every requirement that sign-off and the own checks judge passed in
 route-07. The one failed check, `record`, compared the run with release
-1.2's recorded figures. The `--record` run on the same database gave
-`SIGNOFF PASS` with `record` not applicable.
+1.2's recorded figures. With route-07's figures recorded, a whole sign-off
+run on the same database passed every check (42a1715), but that is not one
+`make signoff` from an empty build folder.
 
 Four items stand in `signoff/pending` with their figures:
 - setup at SS of +7.7 ps against the +11.4 ps that this release was to
