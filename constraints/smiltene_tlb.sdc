@@ -32,15 +32,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls
 if {$mode eq "func"} {
-    # The scan enable is held low in functional use. Its own timing is checked
-    # in shift mode, where the chains use it.
+    # The scan enable is held low in functional use. Shift mode times it
+    # against its scan budget.
     set_case_analysis 0 [get_ports scan_en]
     # test_mode only steers the reset bypass for the tester and is tied low in
     # functional use, so the bypass is not timed at speed.
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # Shift mode holds the chains in shift with the reset bypass open.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free in shift mode, so its paths to the scan flops, the
+    # clock gates' test enables and the macro enables are timed for setup and
+    # hold, and the gates pass the clock to their registers.
     # The tester drives the resets directly through the bypass while shifting.
     set_case_analysis 1 [get_ports test_mode]
     # The scan protocol holds both resets inactive for the whole shift, so no

@@ -432,9 +432,13 @@ The retire vector is registered, and waiting slots are woken from the
 registered copy in the next cycle. A lookup that missed the TLB is matched at
 S5 but only written into its slot at S7, so S5 and S6 check the registered
 retire vector for the entry that the lookup waits on (or for any entry, if it
-parks) and the slot is then written as ready to replay. In every case a lookup
-that matched an entry in the cycle the entry retired, or parked in the cycle an
-entry retired, is woken, never left behind.
+parks) and the slot is then written as ready to replay. The port counts are a
+cycle late, so a lookup that parks at S5 or at S7 in the cycle after a retire
+edge may have been refused for the entry that just retired. Such a park is
+taken as woken at once, since the registered retire vector shows that retire
+only in that cycle. In every case a lookup that matched an entry in the cycle
+the entry retired, or parked in the cycle an entry retired, is woken, never
+left behind.
 
 A fault or abort is answered only to the lookup that started the entry, and is
 never cached. Lookups waiting on that entry replay and walk or fetch again for

@@ -74,6 +74,9 @@ module gpc_check
   logic [3:0] fault;
   checked_t   next;
   logic       victim;
+  logic       any_retired;
+
+  assign any_retired = |retired;
 
   assign lookup = s4.kind == OP_LOOKUP;
   assign fill = s4.kind == OP_FILL_TLB || s4.kind == OP_FILL_GPC;
@@ -106,7 +109,9 @@ module gpc_check
     next.granule = granule_field(s4.descriptor, s4.translation.pa[3:0]);
     next.walk_missed = walk_miss;
     next.parked = walk_miss_outcome.park;
-    next.woken = 1'b0;
+    // The miss table counts a port's entries a cycle late, so a park decided in the cycle an entry
+    // retired may be due to that entry alone. It is woken now, since retired shows it only here.
+    next.woken = walk_miss && walk_miss_outcome.park && any_retired;
     next.wait_entry = walk_miss_outcome.entry;
   end
 
@@ -134,12 +139,10 @@ module gpc_check
   checked_t    s5;
   checked_t    s6;
   logic [31:0] retired_entries;
-  logic        any_retired;
   logic        s5_woken;
   logic        s6_woken;
 
   assign retired_entries = 32'(retired);
-  assign any_retired = |retired;
   assign s5_woken = s5.woken || (s5.walk_missed && (s5.parked ? any_retired : retired_entries[s5.wait_entry]));
   assign s6_woken = s6.woken || (s6.walk_missed && (s6.parked ? any_retired : retired_entries[s6.wait_entry]));
 
@@ -252,7 +255,12 @@ module gpc_check
       update.state = SLOT_DONE;
       update.word = 73'(response);
     end else if (gpc_miss) begin
-      update.state = fetch_miss_outcome.park ? SLOT_PARK : SLOT_WAIT;
+      // a park decided in a retire cycle is woken at once, as at S5
+      if (fetch_miss_outcome.park) begin
+        update.state = any_retired ? SLOT_REPLAY : SLOT_PARK;
+      end else begin
+        update.state = SLOT_WAIT;
+      end
       update.entry = fetch_miss_outcome.entry;
     end else if (s6_woken) begin
       update.state = SLOT_REPLAY;

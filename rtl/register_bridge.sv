@@ -75,6 +75,7 @@ module register_bridge (
   logic ack_seen;
   logic ack_current;
   logic ack_given;
+  logic ack_held;
   logic link_idle;
 
   sync_cell ack_sync (
@@ -89,32 +90,35 @@ module register_bridge (
   assign ack_current = ack_seen && core_reset_in_reg_n;
 
   // core_reset_synced_n falls with rst_n, so an acknowledge still crossing then never reaches
-  // reg_ack. Only reg_ack samples this asynchronous term, to avoid two flops resolving it
+  // reg_ack. Only ack_held samples this asynchronous term, to avoid two flops resolving it
   // differently. to_core drops on ack_current alone and rises again once ack_seen has cleared,
   // so the core repeats the access after its reset.
   assign ack_given = ack_current && to_core && core_reset_synced_n;
 
-  assign link_idle = !to_core && !ack_seen && !reg_ack;
+  assign link_idle = !to_core && !ack_seen && !ack_held;
 
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
       to_core <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_held <= 1'b0;
     end else begin
       request <= reg_req;
       if (ack_current) begin
         to_core <= 1'b0;
-      end else if (request && !reg_ack && !ack_seen) begin
+      end else if (request && !ack_held && !ack_seen) begin
         to_core <= 1'b1;
       end
       if (ack_given) begin
-        reg_ack <= 1'b1;
+        ack_held <= 1'b1;
       end else if (!request && !ack_seen) begin
-        reg_ack <= 1'b0;
+        ack_held <= 1'b0;
       end
     end
   end
+
+  // ack_held resets only at the next clk_reg edge, while reg_rst_n falls at once with rst_reg_n
+  assign reg_ack = ack_held && reg_rst_n;
 
   always_ff @(posedge clk_reg) begin
     if (link_idle) begin

@@ -115,6 +115,31 @@ module smiltene_tlb
   // chains are stitched by the flow
   assign scan_out = 8'd0;
 
+  // port handshakes
+  logic instruction_req_ready;
+  logic data_req_ready;
+  logic instruction_rsp_valid;
+  logic data_rsp_valid;
+  logic purge_req_ready;
+  logic purge_ack_valid;
+  logic walk_req_valid;
+  logic walk_rsp_ready;
+  logic fetch_req_valid;
+  logic fetch_rsp_ready;
+
+  // The flops behind these outputs reset only at the next clk edge, while core_rst_n falls at once
+  // with rst_n. Gating them here keeps every handshake low from the fall of rst_n.
+  assign itlb_req_ready = instruction_req_ready && core_rst_n;
+  assign dtlb_req_ready = data_req_ready && core_rst_n;
+  assign itlb_rsp_valid = instruction_rsp_valid && core_rst_n;
+  assign dtlb_rsp_valid = data_rsp_valid && core_rst_n;
+  assign inv_req_ready = purge_req_ready && core_rst_n;
+  assign inv_ack_valid = purge_ack_valid && core_rst_n;
+  assign ptw_req_valid = walk_req_valid && core_rst_n;
+  assign ptw_rsp_ready = walk_rsp_ready && core_rst_n;
+  assign gpt_req_valid = fetch_req_valid && core_rst_n;
+  assign gpt_rsp_ready = fetch_rsp_ready && core_rst_n;
+
   // lookup ports
   logic [1:0]            lookup_valid;
   logic [1:0][7:0]       lookup_index;
@@ -143,7 +168,7 @@ module smiltene_tlb
     .clk          (clk),
     .rst_n        (core_rst_n),
     .req_valid    (itlb_req_valid),
-    .req_ready    (itlb_req_ready),
+    .req_ready    (instruction_req_ready),
     .req_va       (itlb_req_va),
     .req_asid     (itlb_req_asid),
     .req_vmid     (itlb_req_vmid),
@@ -161,7 +186,7 @@ module smiltene_tlb
     .clk          (clk),
     .rst_n        (core_rst_n),
     .req_valid    (dtlb_req_valid),
-    .req_ready    (dtlb_req_ready),
+    .req_ready    (data_req_ready),
     .req_va       (dtlb_req_va),
     .req_asid     (dtlb_req_asid),
     .req_vmid     (dtlb_req_vmid),
@@ -193,7 +218,7 @@ module smiltene_tlb
     .retired        (retired),
     .purge_mark     (purge_mark),
     .marked         (marked[0]),
-    .rsp_valid      (itlb_rsp_valid),
+    .rsp_valid      (instruction_rsp_valid),
     .rsp_ready      (itlb_rsp_ready),
     .rsp_pa         (itlb_rsp_pa),
     .rsp_attr       (itlb_rsp_attr),
@@ -219,7 +244,7 @@ module smiltene_tlb
     .retired        (retired),
     .purge_mark     (purge_mark),
     .marked         (marked[1]),
-    .rsp_valid      (dtlb_rsp_valid),
+    .rsp_valid      (data_rsp_valid),
     .rsp_ready      (dtlb_rsp_ready),
     .rsp_pa         (dtlb_rsp_pa),
     .rsp_attr       (dtlb_rsp_attr),
@@ -243,13 +268,13 @@ module smiltene_tlb
     .clk              (clk),
     .rst_n            (core_rst_n),
     .inv_req_valid    (inv_req_valid),
-    .inv_req_ready    (inv_req_ready),
+    .inv_req_ready    (purge_req_ready),
     .inv_req_kind     (inv_req_kind),
     .inv_req_addr     (inv_req_addr),
     .inv_req_asid     (inv_req_asid),
     .inv_req_vmid     (inv_req_vmid),
     .inv_req_sec      (inv_req_sec),
-    .inv_ack_valid    (inv_ack_valid),
+    .inv_ack_valid    (purge_ack_valid),
     .inv_ack_ready    (inv_ack_ready),
     .pipeline_empty   (pipeline_empty),
     .responses_marked (|marked),
@@ -511,7 +536,7 @@ module smiltene_tlb
     .purge_mark             (purge_mark),
     .purge                  (purge),
     .gpt_base               (gpt_base),
-    .ptw_req_valid          (ptw_req_valid),
+    .ptw_req_valid          (walk_req_valid),
     .ptw_req_ready          (ptw_req_ready),
     .ptw_req_id             (ptw_req_id),
     .ptw_req_va             (ptw_req_va),
@@ -519,7 +544,7 @@ module smiltene_tlb
     .ptw_req_vmid           (ptw_req_vmid),
     .ptw_req_sec            (ptw_req_sec),
     .ptw_rsp_valid          (ptw_rsp_valid),
-    .ptw_rsp_ready          (ptw_rsp_ready),
+    .ptw_rsp_ready          (walk_rsp_ready),
     .ptw_rsp_id             (ptw_rsp_id),
     .ptw_rsp_pa             (ptw_rsp_pa),
     .ptw_rsp_attr           (ptw_rsp_attr),
@@ -527,12 +552,12 @@ module smiltene_tlb
     .ptw_rsp_size           (ptw_rsp_size),
     .ptw_rsp_global         (ptw_rsp_global),
     .ptw_rsp_fault          (ptw_rsp_fault),
-    .gpt_req_valid          (gpt_req_valid),
+    .gpt_req_valid          (fetch_req_valid),
     .gpt_req_ready          (gpt_req_ready),
     .gpt_req_id             (gpt_req_id),
     .gpt_req_addr           (gpt_req_addr),
     .gpt_rsp_valid          (gpt_rsp_valid),
-    .gpt_rsp_ready          (gpt_rsp_ready),
+    .gpt_rsp_ready          (fetch_rsp_ready),
     .gpt_rsp_id             (gpt_rsp_id),
     .gpt_rsp_data           (gpt_rsp_data),
     .gpt_rsp_error          (gpt_rsp_error)
