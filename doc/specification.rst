@@ -576,9 +576,10 @@ whether ``reg_ack`` rises or not, and is raised again once the acknowledge
 synchronizer is clear. The core carries out the access when it leaves reset,
 and ``reg_ack`` rises six to seven ``clk_reg`` cycles after ``rst_n`` rises.
 
-Only ``reg_ack`` samples the asynchronous fall of ``core_reset_synced_n``. If
-the request flop sampled it as well, a reset falling close to a ``clk_reg``
-edge could be resolved one way by ``reg_ack`` and the other way by the request,
+Only the acknowledge flop behind ``reg_ack`` samples the asynchronous fall of
+``core_reset_synced_n``. If the request flop sampled it as well, a reset
+falling close to a ``clk_reg`` edge could be resolved one way by the
+acknowledge and the other way by the request,
 and the core would repeat a write that had already been acknowledged. The cost
 is that after a core reset shorter than about two ``clk_reg`` cycles the core
 can carry out the request twice, with the same address and data. This leaves
@@ -591,7 +592,9 @@ copy, the core side of the handshake. Lookups go on. The address and data
 registers start to follow the master again no sooner than two ``clk_reg``
 edges after the reset is asserted, while the core side has been cleared about
 three ``clk`` cycles after it, so a cut-off write either took effect whole or
-not at all.
+not at all. ``reg_ack`` is the acknowledge flop gated by the synchronized
+register reset, so it falls with ``rst_reg_n`` and not at the next ``clk_reg``
+edge.
 
 Clocks, resets and clock gating
 -------------------------------
@@ -600,12 +603,18 @@ Clocks, resets and clock gating
 reset synchronizers have an asynchronous reset. Every other flop resets
 synchronously. ``test_mode`` routes the raw reset pins past the synchronizers.
 
-The fall of ``core_reset_synced_n`` reaches the D input of ``reg_ack`` through
-the clear arc of the synchronizer's second flop. OpenSTA does not time through
-clear arcs by default, so this path has no check. Its delay of a few gates
+The fall of ``core_reset_synced_n`` reaches the D input of the acknowledge flop
+through the clear arc of the synchronizer's second flop. OpenSTA does not time
+through clear arcs by default, so this path has no check. Its delay of a few gates
 (172 ps from ``rst_n`` at SS in the synthesized netlist) only moves the
-instant from which ``reg_ack`` treats the core reset as arrived. The release of
-the same net is an ordinary ``clk_reg`` path.
+instant from which the acknowledge treats the core reset as arrived. The
+release of the same net is an ordinary ``clk_reg`` path.
+
+The flops behind the ports reset only at the next edge, so the ten ready and
+valid outputs of the core domain are gated by ``core_rst_n`` and ``reg_ack``
+by the register domain's synchronized reset. Each output then falls with its
+reset pin, through the same untimed clear arcs, and its release is an
+ordinary path from the synchronizer's second flop within the port budget.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with their
 test enable on ``scan_en``. Where a gated group has a reset, its enable is
@@ -888,6 +897,16 @@ Every port behaves as before in every cycle. The bench, the mutants (29 of
 branches) pass, and so does the four-state run. Synthesis gives 57,594 cells
 with 11,063 flops and 101 clock gates, against 57,474 before. Each changed
 module alone is smaller, and ABC maps the flat block a little differently.
+
+A fourth change mends three faults at the ports. Each has a bench check that
+fails on the RTL before the change (see the test plan). The ten ready and valid
+outputs of the core domain, and ``reg_ack``, stayed high until the first edge
+after their reset fell, because their flops reset synchronously. They are now
+gated by their domain's synchronized reset (Clocks, resets and clock gating).
+A miss that parked at S5 or S7 in the cycle after a retire edge, with its port
+at its share of entries, was never woken by that retire, and is now taken as
+woken (Retire and wake). Synthesis gives 57,545 cells with 11,064 flops, the
+added flop being the S5 record's woken bit, which was a constant before.
 
 Budgets
 -------
