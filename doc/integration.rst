@@ -35,7 +35,9 @@ Clocks
 ``clk`` (1.0 GHz) clocks everything except the register bridge, which runs
 on ``clk_reg`` (200 MHz). The two clocks are asynchronous to each other. Each
 has its own tree inside the block, and the top needs only to bring the clock
-to the pin.
+to the pin. The block is timed at those rates, and each may run slower, but
+``clk`` must run at least twice as fast as ``clk_reg``, or a register reset
+that cuts a write can write another register.
 
 ===========================================  ========  ========  ========
 figure                                       SS        TT        FF
@@ -90,8 +92,10 @@ so the top may assert and release them at any time.
 * ``rst_n`` alone clears both caches, the outstanding table, the purge queue,
   the response queues and the registers, and abandons walk, descriptor and
   purge transactions in flight. The walker, the descriptor source and the
-  invalidation source must share it. Ready outputs rise again at most 8
-  cycles after it is released. A register request waits for the core.
+  invalidation source must share it. Lookups accepted before a core reset are
+  abandoned, so the lookup sources share ``rst_n`` as well. Ready outputs
+  rise again at most 8 cycles after it is released. A register request waits
+  for the core.
 * ``rst_reg_n`` alone clears the register port's handshake and leaves lookups
   running.
 

@@ -119,8 +119,9 @@ The two ports share one lookup a cycle. Hits in both caches sustain one lookup
 a cycle in total, taken round-robin when both ports have work. A lookup that
 hits both caches, with no other traffic and ``rsp_ready`` high, is answered 8
 cycles after acceptance: a request accepted at rising edge 0 transfers its
-response at edge 8. A response may wait longer behind an older response of its
-own port or behind ``rsp_ready`` low, never shorter.
+response at edge 8. Answers that need no walk or fetch, faults 2, 4, 6 and 7
+among them, take the same 8 cycles. A response may wait longer behind an older
+response of its own port or behind ``rsp_ready`` low, never shorter.
 
 The physical address of a translation is ``{page PA, VA bits below the page
 size}``. For a 2 MB page, PA[20:12] of the answer equals VA[20:12] of the
@@ -212,14 +213,15 @@ kind   name                 removes
 6, 7   reserved             nothing; acknowledged like the others
 =====  ===================  =================================================
 
-Every accepted purge gets one acknowledge, in order. Once the acknowledge has
-transferred, no lookup response that leaves the block afterwards uses a
-translation, walk answer or descriptor that the purge removes. This holds for
-answers that were in flight in any form when the purge arrived: in the
-pipeline, waiting in a response queue behind ``rsp_ready``, or outstanding at
-the walker or the descriptor source. Such a request is walked or fetched
-again. The source must keep taking lookup responses while it waits for the
-acknowledge, because the acknowledge can wait for them.
+Every accepted purge gets one acknowledge, in order. The block holds two
+purges, counting the one being carried out until its acknowledge rises. Once
+the acknowledge has transferred, no lookup response that leaves the block
+afterwards uses a translation, walk answer or descriptor that the purge
+removes. This holds for answers that were in flight in any form when the purge
+arrived: in the pipeline, waiting in a response queue behind ``rsp_ready``, or
+outstanding at the walker or the descriptor source. Such a request is walked
+or fetched again. The source must keep taking lookup responses while it waits
+for the acknowledge, because the acknowledge can wait for them.
 
 A purge stops new lookups, fills and replays from entering the pipeline until
 the purge's own operations have passed through it, which takes about 260
@@ -262,7 +264,8 @@ offset   register         access  contents
 0x14     ``SYND_VA``      RO      [31:0] VA[43:12] of the recorded lookup; reset 0
 =======  ===============  ======  ====================================================
 
-Other offsets read 0 and ignore writes. Bits shown as read 0 ignore writes.
+Other offsets read 0 and ignore writes. Bits that the table does not show
+read 0 and ignore writes, as do bits shown as read 0.
 
 The syndrome records the first lookup answered with fault 3, 5 or 7 while
 ``SYNDROME.valid`` is 0. A later such answer while it is 1 sets the overflow
@@ -292,18 +295,24 @@ A core reset (``rst_n`` low) clears both caches, the outstanding table, the
 purge queue, the response queues and the registers. While it is low, and for a
 few cycles after it rises, every ready and valid output of the core domain is
 low. Each ready output that is high when idle is high again at most 8 cycles
-after ``rst_n`` rises. Walk, fetch and purge transactions that were in flight are abandoned, and
-the partners on those ports, which share ``rst_n``, must abandon theirs, so no
-response with an old ``id`` and no old acknowledge is expected. A register
-request that has not been acknowledged waits, with ``reg_ack`` low, and is
-carried out once the core is out of reset. If ``reg_ack`` is already high when
-the core reset arrives, it stays high, with ``reg_rdata`` unchanged, until
-``reg_req`` falls, and the request is not repeated.
+after ``rst_n`` rises. Walk, fetch and purge transactions that were in flight
+are abandoned, and the partners on those ports, which share ``rst_n``, must
+abandon theirs, so no response with an old ``id`` and no old acknowledge is
+expected. Lookups accepted before a core reset are abandoned, so the lookup
+sources share ``rst_n`` as well. A register request that has not been
+acknowledged waits, with ``reg_ack`` low, and is carried out once the core is
+out of reset. If ``reg_ack`` is already high when the core reset arrives, it
+stays high, with ``reg_rdata`` unchanged, until ``reg_req`` falls, and the
+request is not repeated.
 
 A register-domain reset (``rst_reg_n`` low) clears the register port's
 handshake and leaves lookups running. ``reg_ack`` is low during it and after
-it until a new request. A write that it cuts off either takes effect whole or
-not at all, and never writes part of a value or another register.
+it until a new request. ``clk_reg`` must give at least two edges while
+``rst_reg_n`` is low, and it may stop between register requests. While
+``clk`` runs at least twice as fast as ``clk_reg``, a write that the reset
+cuts off either takes effect whole or not at all, and never writes part of a
+value or another register. With a slower ``clk`` it can write the register
+that the master's inputs have moved on to.
 
 In test mode (``test_mode`` high) both resets reach the flops directly, with no
 synchronization.
@@ -338,12 +347,15 @@ different ways.
 
 Faults are not cached. Each lookup that shares a walk or fetch that ended in a
 fault or abort, other than the lookup that started it, is walked or fetched
-again for itself.
+again for itself. A walk answer without a fault is cached even when the lookup
+that started it is refused with fault 2.
 
 Purge against traffic. A response that transfers before the purge request
 uses the old state. One that transfers after the acknowledge uses the new
-state. One in between may use either. Walk and fetch answers that arrive after
-a matching purge was accepted are never cached.
+state. One in between may use either. A response that transfers at the edge
+of the acknowledge counts as after it. Walk and fetch answers that arrive
+after a matching purge was accepted, and after every earlier purge has been
+acknowledged, are never cached.
 
 Enable or base written during traffic. See the register section.
 
@@ -364,7 +376,8 @@ way that a 3-bit tree pseudo-LRU state ``p`` points to: way ``{1, p[2]}`` if
 ``p[0]`` is 1, else way ``{0, p[1]}``. Every hit of a lookup in the
 translation cache, whatever its fault, and every fill, updates ``p`` for its
 way ``w`` so that it points away from ``w``: ``p[0]`` becomes ``~w[1]``, and
-``p[2]`` (if ``w[1]`` is 1) or ``p[1]`` (if it is 0) becomes ``~w[0]``. The
+``p[2]`` (if ``w[1]`` is 1) or ``p[1]`` (if it is 0) becomes ``~w[0]``. A
+lookup that hits more than one way (fault 7) leaves ``p`` unchanged. The
 GPC keeps one LRU bit a set, which names the way not used last, and every
 GPC hit and fill sets it to the other way. Both states are 0 after a core
 reset and are not changed by purges.

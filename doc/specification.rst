@@ -591,10 +591,14 @@ A register-domain reset alone clears the ``clk_reg`` side and, through its
 copy, the core side of the handshake. Lookups go on. The address and data
 registers start to follow the master again no sooner than two ``clk_reg``
 edges after the reset is asserted, while the core side has been cleared about
-three ``clk`` cycles after it, so a cut-off write either took effect whole or
-not at all. ``reg_ack`` is the acknowledge flop gated by the synchronized
-register reset, so it falls with ``rst_reg_n`` and not at the next ``clk_reg``
-edge.
+three ``clk`` cycles after it. While three ``clk`` periods are shorter than
+two ``clk_reg`` periods, which holds whenever ``clk`` runs at least twice as
+fast as ``clk_reg``, a cut-off write therefore either took effect whole or not
+at all. With ``clk`` at 250 MHz and ``clk_reg`` at 200 MHz, a reset that cuts
+a write of ``GPT_BASE_HI`` while the master moves on to a write of ``CTRL``
+can make the core write ``CTRL`` with the new data. ``reg_ack`` is the
+acknowledge flop gated by the synchronized register reset, so it falls with
+``rst_reg_n`` and not at the next ``clk_reg`` edge.
 
 Clocks, resets and clock gating
 -------------------------------
