@@ -87,8 +87,10 @@ run               covers                                                    name
                   answer, 2 MB and 1 GB pages answered with the base, the   ``large-pages``,
                   requested page and another page inside, faults, aborts    ``*-not-cached``,
                   and size 3 walked again, the fill order after a           ``fill-order``,
-                  candidate held through a purge, a purge that meets an     ``purge-answered-entry``
-                  answered entry fetching its descriptor
+                  candidate held through a purge, a purge that meets an     ``purge-answered-entry``,
+                  answered entry fetching its descriptor, a TLB miss and a  ``wake-after-retire``
+                  GPC miss accepted 2 to 10 cycles after a walk answer
+                  whose fill retires while the port holds its share
 ``gpc``           descriptor misses, merged fetches and a second lookup     ``DR-4``, ``DR-2``,
                   swept across the cycle of the descriptor answer, table    ``fetch-table-full``,
                   full with a cold GPC, GPC misses while walks hold every   ``gpt-abort-not-cached``,
@@ -111,12 +113,15 @@ run               covers                                                    name
                   write outstanding, lookups from the first cycle after     ``first-lookup-after-reset``,
                   it, register accesses made during a reset, ``reg_ack``    ``DR-5``,
                   high across a reset, a reset at 16 points of a            ``register-access-during-reset``,
-                  register write, and a reset with ``test_mode`` high       ``reg-ack-across-core-reset``,
-                                                                            ``core-reset-cut-write``,
-                                                                            ``test-mode-reset``
+                  register write, a reset with ``test_mode`` high, and      ``reg-ack-across-core-reset``,
+                  ``rst_n`` falling 366 ps before an edge with a response   ``core-reset-cut-write``,
+                  held, as two pulses that end before the edge and as a     ``test-mode-reset``,
+                  reset of several cycles                                   ``core-reset-outputs-low``
 ``reset_reg``     register reset cutting writes at eight points of the      ``register-reset-cut-write``,
-                  handshake during traffic, an access in the first cycle    ``register-access-after-reset``
-                  after it
+                  handshake during traffic, an access in the first cycle    ``register-access-after-reset``,
+                  after it, register resets of 2 to 480 ps between two      ``register-reset-ack-low``
+                  ``clk_reg`` edges and one of 12.3 ns while an
+                  acknowledged read holds ``reg_req`` high
 ``backpressure``  one port stalled while the other hits, walk and fetch     ``queue-full``, ``ptw-stall``,
                   requests held, random ``rsp_ready`` gaps, every channel   ``gpt-stall``, ``DR-9``,
                   stalled at random                                         ``channel-rules``

@@ -568,6 +568,103 @@
                     entry, walks_of(request), fetches_after - fetches_before));
   endtask
 
+  // The instruction port fills its share of the table with walks held, all of pages under one
+  // cached descriptor. One walk is answered, so its fill hits the GPC and retires the entry,
+  // and a further lookup is accepted a swept number of cycles later. It misses the TLB, or it
+  // hits the TLB and misses the GPC, and must be walked or fetched within 50 cycles either way.
+  // For the GPC miss the lookup's page is walked beforehand and its descriptor purged.
+  task automatic check_wake_after_retire();
+    lookup_t anchor;
+    lookup_t page [24];
+    lookup_t extra;
+    logic [31:0] shared_index;
+    logic [31:0] extra_index;
+    int walk_ids [24];
+    int fetches_shared;
+    int requests_before;
+    int answer_cycle;
+    int accept_cycle;
+    int accepted_before;
+    int held;
+    int waited;
+    int start;
+    int trial;
+    int errors_start;
+    bit set_up;
+    string what;
+    string request_kind;
+    errors_start = errors;
+    if (port_share > 14) fail($sformatf("bench: a share of %0d walks does not fit in one descriptor", port_share));
+    for (int gpc_miss = 0; gpc_miss < 2; gpc_miss++)
+      for (int delay = 2; delay <= 10; delay++) begin
+        // pages of the trial, and the descriptor cached
+        trial = gpc_miss * 16 + delay;
+        request_kind = gpc_miss ? "fetch" : "walk";
+        what = $sformatf("%s lookup accepted %0d cycles after the walk answer", gpc_miss ? "GPC-miss" : "TLB-miss", delay);
+        anchor = make_lookup(8'h04, 20'h1_7000 + 20'(trial * 2), 8'h50, 0);
+        for (int i = 0; i < port_share; i++) page[i] = make_lookup(8'h04, anchor.va[27:8], {4'h5, 4'(i + 1)}, 0);
+        shared_index = descriptor_index_of(anchor);
+        if (gpc_miss) begin
+          extra = make_lookup(8'h04, 20'h1_9000 + 20'(trial * 2), 8'hc3, 0);
+          extra_index = descriptor_index_of(extra);
+          lookup_and_wait(0, extra);
+          purge_and_wait(PURGE_GRANULE, compose_pa(walk_now(extra).pa, extra.va, 2'd1));
+        end else begin
+          extra = make_lookup(8'h04, anchor.va[27:8], 8'h5f, 0);
+          extra_index = shared_index;
+        end
+        lookup_and_wait(0, anchor);
+        fetches_shared = fetches_of(shared_index);
+
+        // the port's share of walks, held
+        walk_hold = 1'b1;
+        for (int i = 0; i < port_share; i++) lookup_on(0, page[i]);
+        start = cycle;
+        while (outstanding_now < port_share && cycle - start < 300) @(negedge clk);
+        set_up = outstanding_now == port_share && (gpc_miss == 0 || extra_index != shared_index);
+        for (int i = 0; i < port_share; i++) begin
+          walk_ids[i] = walk_id_of(page[i]);
+          if (walk_ids[i] < 0) set_up = 1'b0;
+          else walk_due[walk_ids[i]] = cycle + 100000;
+        end
+        walk_hold = 1'b0;
+
+        // one answer, then the extra lookup
+        if (set_up) begin
+          walk_due[walk_ids[0]] = cycle;
+          start = cycle;
+          while (walk_pending[walk_ids[0]] && cycle - start < 100) @(negedge clk);
+          answer_cycle = cycle;
+          idle(delay - 2);
+          requests_before = gpc_miss ? fetches_of(extra_index) : walks_of(extra);
+          accepted_before = accepted_total[0];
+          lookup_on(0, extra);
+          while (accepted_total[0] == accepted_before && cycle - answer_cycle < 100) @(negedge clk);
+          accept_cycle = cycle;
+          held = outstanding_now;
+          while ((gpc_miss ? fetches_of(extra_index) : walks_of(extra)) == requests_before && cycle - accept_cycle < 50)
+            @(negedge clk);
+          waited = cycle - accept_cycle;
+          if (held != port_share - 1 || accept_cycle - answer_cycle != delay)
+            fail($sformatf("bench: %s not set up, %0d walks held, accepted after %0d cycles", what, held,
+                           accept_cycle - answer_cycle));
+          else if ((gpc_miss ? fetches_of(extra_index) : walks_of(extra)) == requests_before)
+            fail($sformatf("%s: no %s for it in %0d cycles while the port holds %0d of %0d entries", what,
+                           request_kind, waited, held, port_share));
+        end else begin
+          fail($sformatf("bench: %s not set up, %0d of %0d walks held", what, outstanding_now, port_share));
+        end
+
+        for (int id = 0; id < IDS; id++) if (walk_pending[id]) walk_due[id] = cycle;
+        wait_quiet("wake after retire");
+        if (fetches_of(shared_index) != fetches_shared)
+          fail($sformatf("bench: %s, the shared descriptor was fetched again", what));
+      end
+    check(errors == errors_start, "wake-after-retire",
+          $sformatf("TLB and GPC misses accepted 2 to 10 cycles after a walk answer whose fill retired, at a share of %0d, walked or fetched at once",
+                    port_share));
+  endtask
+
   // reordered answers, merging, table share, same-set fills, large pages, faults
   task automatic run_misses();
     lookup_t first;
@@ -654,6 +751,7 @@
     check_fill_order(5, 0);
     check_fill_order(0, 1);
     check_answered_entry_purge();
+    check_wake_after_retire();
   endtask
 
   // DR-4, two lookups in one descriptor miss the GPC back to back
@@ -1360,6 +1458,70 @@
     rst_n = 1'b1;
   endtask
 
+  // ready and valid outputs of the core domain, in the order of the reset messages
+  function automatic logic [9:0] core_handshakes();
+    return {itlb_req_ready, dtlb_req_ready, itlb_rsp_valid, dtlb_rsp_valid, ptw_req_valid, ptw_rsp_ready, gpt_req_valid,
+            gpt_rsp_ready, inv_req_ready, inv_ack_valid};
+  endfunction
+
+  function automatic void expect_handshakes_low(string when, string what);
+    logic [9:0] seen;
+    seen = core_handshakes();
+    if (seen !== 10'b0)
+      fail($sformatf("%s, %s: ready/valid outputs not low (req_ready %b%b rsp_valid %b%b ptw %b%b gpt %b%b inv %b%b)",
+                     what, when, seen[9], seen[8], seen[7], seen[6], seen[5], seen[4], seen[3], seen[2], seen[1], seen[0]));
+  endfunction
+
+  // rst_n falls 366 ps before a clk edge E, with a data-port response held by rsp_ready low
+  // and every idle ready high. The two pulses rise again before E, and the long reset covers
+  // several edges.
+  task automatic check_reset_between_edges();
+    real widths [3] = '{0.12, 0.31, 5.2};
+    lookup_t request;
+    string what;
+    int errors_start;
+    int start;
+    bit pulse;
+    errors_start = errors;
+    for (int trial = 0; trial < 3; trial++) begin
+      pulse = widths[trial] < 0.366;
+      what = $sformatf("core reset of %0.2f ns from 366 ps before an edge", widths[trial]);
+      // response held, idle readies high
+      enable_block();
+      request = make_lookup(8'h10, 20'h0_4410 + 20'(trial), 8'(trial * 17 + 3), trial);
+      rsp_ready_percent[1] = 0;
+      lookup_on(1, request);
+      start = cycle;
+      while (dtlb_rsp_valid !== 1'b1 && cycle - start < 400) @(negedge clk);
+      idle(2);
+      if (core_handshakes() !== 10'b1101010110)
+        fail($sformatf("bench: %s not set up, ready/valid outputs %b with a held data-port response", what,
+                       core_handshakes()));
+
+      // fall 366 ps before the edge
+      #(clk_half_ns - 0.366);
+      rst_n = 1'b0;
+      #(0.05);
+      expect_handshakes_low("just after rst_n fell", what);
+      if (pulse) begin
+        #(widths[trial] - 0.05);
+        rst_n = 1'b1;
+        #(0.03);
+        expect_handshakes_low("just after rst_n rose", what);
+      end
+      @(posedge clk);
+      expect_handshakes_low("at the first edge after the fall", what);
+      if (!pulse) begin
+        #(widths[trial] - 0.366);
+        rst_n = 1'b1;
+      end
+      rsp_ready_percent[1] = 100;
+      idle(12);
+    end
+    check(errors == errors_start, "core-reset-outputs-low",
+          "rst_n low 366 ps before an edge for 0.12 ns, 0.31 ns and 5.2 ns: ready and valid outputs low just after the fall and at that edge");
+  endtask
+
   // core reset alone with walks, fetches, a purge and a register access in flight
   task automatic run_reset_core();
     logic [31:0] data;
@@ -1535,11 +1697,68 @@
     check(errors == errors_start && fault_count[0][FAULT_DISABLED] == 1 && fault_count[1][FAULT_DISABLED] == 1,
           "test-mode-reset", "core reset with test_mode high, registers cleared and both ports answering");
 
+    check_reset_between_edges();
+
     // traffic again after enabling
     enable_block();
     set_responders(2, 20, 2, 20);
     traffic(50, 50, 0, working_size);
     idle(1500);
+  endtask
+
+  // An ID read is acknowledged and reg_req held high, then rst_reg_n falls 1 ns after a clk_reg
+  // edge. The pulses end before the next edge, so the master keeps reg_req high through them
+  // and lowers it as rst_reg_n rises. They give clk_reg no edge at all, fewer than the two that
+  // the interface asks of a register reset, and reg_ack must still fall and stay low. The long
+  // reset covers two edges.
+  task automatic check_reset_clears_ack();
+    real widths [5] = '{0.002, 0.04, 0.21, 0.48, 12.3};
+    logic [31:0] data;
+    bit aborted;
+    string what;
+    int errors_start;
+    bit pulse;
+    errors_start = errors;
+    for (int trial = 0; trial < 5; trial++) begin
+      pulse = widths[trial] < 1.5;
+      what = $sformatf("register reset of %0.3f ns during an acknowledged ID read", widths[trial]);
+      // reset while reg_ack is high
+      fork
+        reg_access(1'b0, REG_ID, 32'h0, 30, data, aborted);
+        begin
+          while (reg_ack !== 1'b1) @(negedge clk);
+          @(posedge clk_reg);
+          @(posedge clk_reg);
+          if (!(reg_req && reg_ack && reg_state == REG_HOLD)) fail($sformatf("bench: %s not set up", what));
+          #(1.0);
+          rst_reg_n = 1'b0;
+          if (pulse) begin
+            #(widths[trial] / 2.0);
+            if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack high inside the pulse", what));
+            #(widths[trial] / 2.0);
+            rst_reg_n = 1'b1;
+          end else begin
+            #(0.2);
+            if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack high just after rst_reg_n fell", what));
+            @(posedge clk_reg);
+            if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack high at the first clk_reg edge of the reset", what));
+            #(widths[trial] - 4.0);
+            rst_reg_n = 1'b1;
+          end
+        end
+      join
+
+      // no acknowledge until a new request
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        @(posedge clk_reg);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("%s: reg_ack high at clk_reg edge %0d after the reset, with no new request", what, edge_count));
+      end
+      if (!aborted) fail($sformatf("bench: %s did not abort the read", what));
+      reg_expect(REG_ID, {16'd1, 8'd16, 8'(walk_depth)}, "ID read after a register reset");
+    end
+    check(errors == errors_start, "register-reset-ack-low",
+          "register resets of 2, 40, 210 and 480 ps between clk_reg edges and of 12.3 ns cut acknowledged reads: reg_ack low from the fall until a new request");
   endtask
 
   // register-domain reset alone while lookups run
@@ -1605,6 +1824,7 @@
     check(reg_result[reg_requested - 1] === {16'd1, 8'd16, 8'(walk_depth)} && !reg_aborted[reg_requested - 1],
           "register-access-after-reset", $sformatf("ID read in the first cycle after the reset gave %h",
                                                    reg_result[reg_requested - 1]));
+    check_reset_clears_ack();
     enable_block();
     idle(500);
   endtask

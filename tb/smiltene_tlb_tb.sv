@@ -219,6 +219,7 @@ module smiltene_tlb_tb;
   int reset_edges = 0;
   int since_reset = 0;
   bit reset_seen = 1'b0;
+  bit reset_fell = 1'b0;
   bit reset_outputs_reported = 1'b0;
   bit rsp_ready_reported = 1'b0;
   int reset_accepted [2] = '{0, 0};
@@ -422,6 +423,15 @@ module smiltene_tlb_tb;
     end else begin
       base_pending = -1;
     end
+  endtask
+
+  // Called at the first edge of a core reset, or at the edge after a pulse that no edge saw
+  task automatic begin_core_reset();
+    abandon_core();
+    reset_outputs_reported = 1'b0;
+    rsp_ready_reported = 1'b0;
+    reset_accepted = accepted_total;
+    reset_purges = purges_accepted;
   endtask
 
   // Reported once for each reset, to keep a stuck output from flooding the log
@@ -821,19 +831,21 @@ module smiltene_tlb_tb;
       reset_edges++;
       reset_seen = 1'b1;
       since_reset = 0;
-      if (reset_edges == 1) begin
-        abandon_core();
-        reset_outputs_reported = 1'b0;
-        rsp_ready_reported = 1'b0;
-        reset_accepted = accepted_total;
-        reset_purges = purges_accepted;
-      end
+      reset_fell = 1'b0;
+      if (reset_edges == 1) begin_core_reset();
       if (reset_edges >= 2) check_outputs_idle("core reset low");
       lookup_valid[0] <= 1'b0;
       lookup_valid[1] <= 1'b0;
       for (int port = 0; port < 2; port++) last_progress[port] = cycle;
       last_ack_progress = cycle;
     end else begin
+      // a pulse that fell and rose between two edges
+      if (reset_fell) begin
+        begin_core_reset();
+        reset_fell = 1'b0;
+        reset_seen = 1'b1;
+        since_reset = 0;
+      end
       reset_edges = 0;
       if (reset_seen && since_reset < 2 && !test_mode) check_outputs_idle("first cycles after core reset");
       core_edge();
@@ -841,6 +853,9 @@ module smiltene_tlb_tb;
     end
     watchdog();
   end
+
+  // every fall of rst_n, for pulses that no edge sees
+  always @(negedge rst_n) reset_fell = 1'b1;
 
   // register master, four-phase on clk_reg
   typedef struct {
@@ -874,6 +889,16 @@ module smiltene_tlb_tb;
     reg_state = REG_WAIT_ACK;
   endtask
 
+  // Called at each clk_reg edge of a register reset, or at the end of a pulse that no edge saw
+  task automatic reset_reg_master();
+    if (reg_state != REG_IDLE) begin
+      reg_result.push_back('0);
+      reg_aborted.push_back(1'b1);
+    end
+    reg_state = REG_IDLE;
+    reg_req <= 1'b0;
+  endtask
+
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       reg_reset_edges++;
@@ -881,12 +906,7 @@ module smiltene_tlb_tb;
         reg_reset_done = 1'b1;
         if (reg_ack) fail("reg_ack high during register-domain reset");
       end
-      if (reg_state != REG_IDLE) begin
-        reg_result.push_back('0);
-        reg_aborted.push_back(1'b1);
-      end
-      reg_state = REG_IDLE;
-      reg_req <= 1'b0;
+      reset_reg_master();
     end else begin
       reg_reset_edges = 0;
       case (reg_state)
@@ -929,6 +949,9 @@ module smiltene_tlb_tb;
       endcase
     end
   end
+
+  // register reset between two clk_reg edges
+  always @(posedge rst_reg_n) if (reg_reset_edges == 0) reset_reg_master();
 
   // clocks
   initial begin
