@@ -123,8 +123,10 @@ chain     clock        ports                              flops
 both resets must be high (inactive) during every shift. A reset may be
 applied between loads, with ``scan_en`` low and the clocks stopped. The shift
 mode's constraints hold the resets high by case analysis, so no reset path
-is timed in that mode. In functional use ``scan_en`` and ``test_mode`` must
-be tied low.
+is timed in that mode. ``scan_en`` is timed there, into every scan flop,
+clock gate and macro enable, against the scan ports' budget of 40% of the
+shift period. In functional use ``scan_en`` and ``test_mode`` must be tied
+low.
 
 Power
 -----
