@@ -56,8 +56,9 @@ fetch address                     GPT base plus PA[47:16] of a lookup in flight
 walks only when enabled           a walk or fetch serves an enabled lookup in flight
 acknowledges                      one per accepted purge, in order
 core reset                        ready and valid outputs low from the second edge
-                                  of the reset to the second edge after it, except
-                                  with ``test_mode`` high
+                                  of the reset to the second edge after it, and at
+                                  the two edges after a pulse that no edge saw,
+                                  except with ``test_mode`` high
 ready after reset                 ``ptw_rsp_ready`` and ``gpt_rsp_ready`` high from
                                   8 cycles after ``rst_n`` rises, ``req_ready`` and
                                   ``inv_req_ready`` high then unless a lookup or a
@@ -272,7 +273,9 @@ Choices left open
 
 Where the interface specification leaves a choice, the bench accepts either
 outcome. A response that transfers at the same edge as a purge request or
-acknowledge may carry either answer. The syndrome is taken to record answers
+acknowledge may carry either answer. At the acknowledge's edge that is
+looser than the interface specification, which counts such a response as
+after the acknowledge. The syndrome is taken to record answers
 in the order the block made them, which the ports do not show. When aborts
 transfer on both ports at one edge, either may therefore be the recorded one,
 as long as code and ``SYND_VA`` belong to it, except when the instruction
