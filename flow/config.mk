@@ -200,11 +200,6 @@ export ROUTE_TOP_LAYER := M7
 export GRT_ADJUSTMENTS := M2 0.30 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25
 export ROUTE_HOLD_MARGIN_PS := 5
 export ROUTE_SETUP_REPAIR_MOVES := 1000
-# Repairs on global-route wires, each followed by an incremental route. In
-# route-08 the single pass ended at +0.6 ps in the resizer's view and at
-# -151.7 ps once its incremental route had moved other nets onto detours; a
-# second pass on the new routes gave -41.9 ps (groute-08b).
-export ROUTE_REPAIR_PASSES := 3
 export ROUTE_ITERATIONS := 64
 
 # ECO

@@ -20,27 +20,17 @@ global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $results/reports/congestion.rpt
 
 # Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
 #
 # Each move costs 2 to 6 s here, against a fraction of a second at
-# placement, so the moves have a cap of their own. The incremental route
-# after a repair can move other nets onto long detours on M2 to M4, so the
-# repair runs again on the new routes while setup stays below the margin.
-estimate_parasitics -global_routing
-for {set pass 1} {$pass <= $::env(ROUTE_REPAIR_PASSES)} {incr pass} {
-    if {$pass > 1 && [sta::worst_slack -max -corner slow] >= $::env(SETUP_MARGIN_PS)} {
-        break
-    }
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
-        -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
-    hold_repair $::env(ROUTE_HOLD_MARGIN_PS) $::env(HOLD_SETUP_MARGIN_PS)
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $results/reports/congestion_repair_$pass.rpt
-    estimate_parasitics -global_routing
-    utl::info FLW 208 [format "repair pass %d: setup %.1f ps after the incremental route" \
-        $pass [sta::worst_slack -max -corner slow]]
-}
+# placement, so the moves have a cap of their own.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose \
+    -repair_tns $::env(SETUP_REPAIR_PCT) -max_iterations $::env(ROUTE_SETUP_REPAIR_MOVES)
+hold_repair $::env(ROUTE_HOLD_MARGIN_PS) $::env(HOLD_SETUP_MARGIN_PS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
 
 check_placement -verbose
 global_connect
