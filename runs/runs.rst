@@ -350,6 +350,39 @@ global and detailed routing exist. Area is standard-cell area without macros.
      -
      -
      - ``route_07.rst``
+   * - route-08
+     - 10db3c2
+     - release 1.4: ``make`` from an empty build folder, ``signoff run --record`` at e980ad5, then ``make signoff`` at 6746df4 on the same folder (SIGNOFF PASS, 29 passed; own check-skew failed at 83.9 ps)
+     - +1.6
+     - 0
+     - +1.7
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds and deck)
+     - 62,650
+     - 9,048.6
+     - ``route_08.rst``
+   * - groute-08b
+     - 10db3c2 with a trial script
+     - global route on route-08's tree database with a second repair pass after the incremental route
+     - -41.9
+     - -0.042
+     - +5.4
+     - 0
+     - not routed
+     -
+     -
+     - ``route_08.rst``
+   * - route-09
+     - 03c5581
+     - up to three repair passes at global route, from an empty build folder; stopped in detailed route
+     - +0.1
+     - 0
+     - +5.4
+     - 0
+     - not finished
+     -
+     -
+     - ``route_08.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 
