@@ -22,20 +22,31 @@ for match in instance.finditer(text):
         if pin in pins:
             drivers[pins[pin]] = name
 
-# Back from the port through buffers and inverters to its flop
-net = port
-for _ in range(8):
-    if net not in drivers:
-        sys.exit(f"no cell drives {net}")
+# Back from the port through buffers and gates to its flop, past the reset synchronizers
+# that gate the core's ready and valid outputs
+def find_flop(net, depth):
+    if depth > 8 or net not in drivers:
+        return None
     name = drivers[net]
     master, pins, match = cells[name]
     if master.startswith(("DFF", "SDF")):
-        break
-    if not master.startswith(("BUF", "INV", "HB")):
-        sys.exit(f"{port} comes from {master} {name}, not from a flop")
-    net = pins["A"]
-else:
+        if "reset" in name:
+            return None
+        return name
+    if not master.startswith(("BUF", "INV", "HB", "AND", "NAND", "OR", "NOR")):
+        return None
+    for pin in ("A", "B", "C", "D"):
+        if pin in pins:
+            found = find_flop(pins[pin], depth + 1)
+            if found:
+                return found
+    return None
+
+
+name = find_flop(port, 0)
+if name is None:
     sys.exit(f"no flop within 8 cells of {port}")
+master, pins, match = cells[name]
 
 start, end = match.span(3)
 body = re.sub(r"\.D\([^)]*\)", ".D(1'bx)", text[start:end], count=1)
