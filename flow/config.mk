@@ -206,6 +206,11 @@ export ROUTE_ITERATIONS := 64
 export ECO_HOLD_MARGIN_PS := 3
 export ECO_ROUTE_ATTEMPTS := 3
 
+# Clock pins more than this before the latest pin are delayed in the ECO
+# rounds, on the routed wires. It leaves 16 ps of the 80 ps skew limit for
+# the delay buffers' own wires and the rounds' later changes.
+export ECO_SKEW_TARGET_PS := 64
+
 # Finishing
 #
 # Fill comes in each threshold's own implant, since the filler placer looks for

@@ -53,6 +53,95 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
+
+# Clock skew on the routed wires
+#
+# The tree stage balances its leaves on an estimate that puts every clock
+# wire on M5. As routed, the upper tree of the west arm runs up to 58 ps
+# later than that and the east arm up to 17 ps earlier, so the skew rose from
+# 42.7 ps at the tree stage to 82.1 ps after detailed routing (route-10). A
+# group of clock pins whose earliest pin lies more than ECO_SKEW_TARGET_PS
+# before the latest pin therefore gets delay buffers in front of its driver,
+# enough to bring that pin within the target without passing the latest one.
+# A gated group is delayed in front of its clock gate, so that the gate's
+# enable keeps its time.
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [input_of $inst]
+}
+
+proc clock_groups {} {
+    set pins [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    set groups [dict create]
+    foreach pin $pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq "NULL"} {
+            utl::error FLW 86 "clock pin [sta::get_full_name $pin] has no driver"
+        }
+        set unit [$driver getInst]
+        set feed [driver_of [[clock_input $unit] getNet]]
+        if {$feed ne "NULL" && [string match ICG* [[[$feed getInst] getMaster] getName]]} {
+            set unit [$feed getInst]
+        }
+        dict lappend groups [$unit getName] [expr {[dict get $times clk slow] * 1e12}]
+    }
+    return $groups
+}
+
+proc skew_of {groups} {
+    set times [concat {*}[dict values $groups]]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set groups [clock_groups]
+lassign [skew_of $groups] earliest latest
+utl::info FLW 88 [format "clock pins %.1f to %.1f ps (skew %.1f ps) on the routed wires" \
+    $earliest $latest [expr {$latest - $earliest}]]
+set floor [expr {$latest - $::env(ECO_SKEW_TARGET_PS)}]
+set step $::env(CTS_DELAY_STEP_PS)
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set delayed 0
+    dict for {name times} $groups {
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        if {$low >= $floor} continue
+        set count [expr {int(ceil(($floor - $low) / $step))}]
+        while {$count > 0 && $high + $count * $step > $latest} {
+            incr count -1
+        }
+        if {$count == 0} {
+            utl::warn FLW 87 [format "clock group of %s spans %.1f to %.1f ps, no delay fits under %.1f ps" \
+                $name $low $high $latest]
+            continue
+        }
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        set pin [get_pins $name/[[[clock_input $inst] getMTerm] getName]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -load_pins $pin -buffer_cell $::env(CTS_DELAY_BUFFER) -location $location \
+                -buffer_name clkdelay_${output}_$added -net_name clkdelay_${output}_net_$added
+            incr added
+        }
+        incr delayed
+    }
+    if {!$delayed} break
+    set groups [clock_groups]
+    lassign [skew_of $groups] earliest latest
+    utl::info FLW 89 [format "round %d: %d groups delayed, %d buffers in all; clock pins %.1f to %.1f ps (skew %.1f ps)\
+ with the new buffers unrouted" $round $delayed $added $earliest $latest [expr {$latest - $earliest}]]
+}
+
 repair_test_nets {}
 
 # Slew and capacitance with margin
