@@ -130,10 +130,11 @@ run               covers                                                    name
                   GPC set, read again as hits, then a purge by VMID and a   ``tlb-purge-every-set``,
                   GPC purge, after which every entry is walked or fetched   ``gpc-capacity``,
                   again, then the replacement order in every set of both    ``gpc-purge-every-set``,
-                  caches, step by step in two more plans                    ``replacement-tlb``,
+                  caches, step by step in three more plans                  ``replacement-tlb``,
                                                                             ``replacement-gpc``,
                                                                             ``plru-half-hits``,
-                                                                            ``gpc-hit-and-purge``
+                                                                            ``gpc-hit-and-purge``,
+                                                                            ``plru-after-fill``
 ``random``        everything at once in four random phases, seeds 23 and    scoreboard only
                   215
 ================  ========================================================  ============================
@@ -176,7 +177,7 @@ way ((set / 2) mod 2) is hit and then purged. A new descriptor must fill it
 although the LRU bit points at the other way, which must still hit.
 
 These two checks compare only each page's walks and fetches at the end of
-the plan, so a wrong victim can even out over the later random lookups. Two
+the plan, so a wrong victim can even out over the later random lookups. Three
 more checks judge each step as it happens. In ``plru-half-hits`` every TLB
 set gets ways 0 to 3 in order and then the pages 0, 4, 3 and 5: the hit on
 way 0 must leave the other half's bit, so page 4 goes to way 2, and the hit
@@ -189,6 +190,16 @@ For example, after the fills of ways 0 to 3 and the order 0, 1, 2, 3 the state
 points at way 0, so the fifth page replaces the first page, and only that page
 is walked again when it is next looked up.
 
+A hit rewrites bit 0 of the state, so the bit 0 that a fill writes is used
+only when the next fill of the set follows with no hit between.
+``plru-after-fill`` arranges this twice in every TLB set, once with the bit
+at 0 and once at 1. Each set gets ways 0 to 3 in order and at once a fifth
+page, which must replace way 0, and the pages in ways 1 to 3 must then hit.
+Those hits point the state at way 0 again, so the first page, looked up
+again, is walked and refills way 0, and a sixth page follows at once. That
+fill set bit 0 to 1 and the hit on way 3 left bit 2 at 0, so the sixth page
+must replace way 2, and the pages in ways 0, 1 and 3 must still hit.
+
 Coverage
 --------
 
@@ -196,13 +207,13 @@ Line and branch coverage is taken over all twelve runs together, with every
 instance of a module counted once. From RTL freeze on it must stay at 90% of
 lines and 90% of branches, and CI checks it together with the bench and the
 mutants. Nothing is excluded. The run ``signoff run signoff/smiltene_tlb.toml
---only coverage`` on the current RTL reached:
+--only bench,mutants,coverage`` on the current RTL reached:
 
 ========  ==========  =====
 measure   reached     share
 ========  ==========  =====
 lines     814 of 818  99.5%
-branches  309 of 312  99.0%
+branches  303 of 306  99.0%
 ========  ==========  =====
 
 The places that no run reaches are these:
@@ -210,11 +221,11 @@ The places that no run reaches are these:
 =========================  ===========================================================
 place                      why it is not reached
 =========================  ===========================================================
-``gpc_check.sv`` 85, 86    Fault 7 from the TLB needs two ways of one set to hit one
+``gpc_check.sv`` 88, 89    Fault 7 from the TLB needs two ways of one set to hit one
                            lookup. That takes tables that give a page another size or
                            global bit in another ASID, and the bench's tables depend
                            only on VA, VMID and security state.
-``gpc_check.sv`` 221, 222  Fault 7 from the GPC needs both ways to hold one
+``gpc_check.sv`` 224, 225  Fault 7 from the GPC needs both ways to hold one
                            descriptor, but a descriptor is fetched only while the
                            GPC does not hold it and no fetch of it is out.
 ``config_regs.sv`` 110     The syndrome registers run on a gated clock that is enabled
@@ -225,15 +236,22 @@ place                      why it is not reached
 Mutants
 -------
 
-The mutant run (``signoff run signoff/smiltene_tlb.toml --only mutants``)
-on the RTL with the S1 and bridge changes catches 29 of 30 mutants and 20 of
-20 in control logic, and proves two more equivalent. The one survivor sets
-bit 1 of a field that a purge op leaves at zero in the arbiter's S1 record
-(``op_arbiter.sv`` line 139, the mux of the purge branch). The slot, entry
-and port fields of a purge op are not read by any later stage, so the
-mutant changes no output, and no test can catch it. The earlier survivor in
-the second stage of ``core_reset_sync`` is now caught by the core-reset
-sweep.
+The same run of bench, mutants and coverage catches 29 of 30 mutants and 20
+of 20 in control logic, and proves two more equivalent. The one survivor,
+mutant 9, sets bit 1 of a field that a purge op leaves at zero in the
+arbiter's S1 record (``op_arbiter.sv`` line 139, the mux of the purge
+branch). The slot, entry and port fields of a purge op are not read by any
+later stage, so the mutant changes no output, and no test can catch it. The
+earlier survivor in the second stage of ``core_reset_sync`` is now caught by
+the core-reset sweep.
+
+Mutant 31 inverts bit 0 of the PLRU state that a fill writes into TLB set 98.
+It survived the earlier checks, because in ``plru-half-hits`` a hit comes
+before every fill into a full set and rewrites that bit, and the walk counts
+at the end of ``replacement-tlb`` did not show it. ``plru-after-fill`` in the
+``capacity`` run now catches it. The fifth page of set 98 replaces way 2
+instead of way 0, and the page in way 2 is walked again when it is next
+looked up.
 
 Review findings
 ---------------

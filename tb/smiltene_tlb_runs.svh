@@ -2218,6 +2218,31 @@
                     replace_sets_off(set_off)));
   endtask
 
+  // Only a fill into a full set with no hit since the last fill shows the state that fill
+  // wrote, because a hit rewrites bit 0. Every set is filled in way order and then takes
+  // page 4, which must replace way 0. After hits on ways 1 to 3, page 0 refills way 0 and
+  // page 5 follows at once, which must replace way 2, and the remaining ways must still hit.
+  task automatic check_plru_after_fill();
+    int plan [14] = '{0, 1, 2, 3, 4, 1, 2, 3, 0, 5, 1, 3, 0, 2};
+    bit set_off [256];
+    for (int set = 0; set < 256; set++) begin
+      set_off[set] = 1'b0;
+      for (int page = 0; page < 6; page++)
+        replace_page[0][set][page] = make_lookup(8'h10, 20'hd_0000 + 20'(page << 12) + 20'(set), 8'(set),
+                                                 (set + 3 * page) % 7);
+    end
+
+    purge_and_wait(PURGE_TLB_ALL);
+    replace_reset(0, 6);
+    for (int step = 0; step < 14; step++) begin
+      for (int set = 0; set < 256; set++) replace_access(0, set, plan[step]);
+      replace_step_verdict(0, 6, step, "plru-after-fill", set_off);
+    end
+    check(replace_sets_off(set_off) == 0, "plru-after-fill",
+          $sformatf("256 sets: fills with no hit between sent pages 4 and 5 to ways 0 and 2, %0d sets off",
+                    replace_sets_off(set_off)));
+  endtask
+
   // Runs after the GPC replacement check, whose four descriptors a set are still in
   // replace_page and whose translations all hit. Each set takes two descriptors, a hit on way 0
   // and a new descriptor, which must replace way 1. A granule purge of the descriptor in way 0
@@ -2329,6 +2354,7 @@
     check_replacement_gpc();
     check_gpc_hit_and_purge();
     check_plru_halves();
+    check_plru_after_fill();
   endtask
 
   // everything at once
