@@ -206,10 +206,13 @@ export ROUTE_ITERATIONS := 64
 export ECO_HOLD_MARGIN_PS := 3
 export ECO_ROUTE_ATTEMPTS := 3
 
-# Clock pins more than this before the latest pin are delayed in the ECO
-# rounds, on the routed wires. It leaves 16 ps of the 80 ps skew limit for
-# the delay buffers' own wires and the rounds' later changes.
+# Clock skew in the ECO rounds, on the routed wires. The target leaves
+# 16 ps of the 80 ps limit for the rounds' later changes. The slew limit on
+# a clock driver that is made slower lies under the 78.7 ps at SS of the
+# slowest leaf of route-10 before the ECO, whose 57 ps at TT are close to
+# the 60 ps that sign-off allows.
 export ECO_SKEW_TARGET_PS := 64
+export ECO_CLOCK_SLEW_PS := 75
 
 # Finishing
 #

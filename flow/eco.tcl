@@ -59,12 +59,15 @@ global_route -start_incremental
 # The tree stage balances its leaves on an estimate that puts every clock
 # wire on M5. As routed, the upper tree of the west arm runs up to 58 ps
 # later than that and the east arm up to 17 ps earlier, so the skew rose from
-# 42.7 ps at the tree stage to 82.1 ps after detailed routing (route-10). A
-# group of clock pins whose earliest pin lies more than ECO_SKEW_TARGET_PS
-# before the latest pin therefore gets delay buffers in front of its driver,
-# enough to bring that pin within the target without passing the latest one.
-# A gated group is delayed in front of its clock gate, so that the gate's
-# enable keeps its time.
+# 42.7 ps at the tree stage to 82.1 ps after detailed routing (route-10).
+# Pins are grouped by the cell that drives them, a gated group by its clock
+# gate. A group whose earliest pin lies more than ECO_SKEW_TARGET_PS before
+# the latest pin gets its driver in RVT, about 10 ps slower, unless the
+# driver's slew at SS would pass ECO_CLOCK_SLEW_PS. A group whose latest pin
+# then lies more than the target after the earliest gets its driver in SLVT.
+# The kit's three threshold voltages share every pin shape, so the wires
+# stand and the extraction still describes them. Delay buffers were tried
+# first, and the round's detailed route then left 7,783 spacing faults.
 proc clock_input {inst} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         return [$inst findITerm CLK]
@@ -101,46 +104,53 @@ proc skew_of {groups} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+proc find_master {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set master [$lib findMaster $name]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    utl::error FLW 87 "no master $name"
+}
+
+# Same cell in another threshold voltage, kept only if the driver's output
+# slew at SS stays within the limit
+proc swap_threshold {inst from to} {
+    set master [[$inst getMaster] getName]
+    if {![regsub "_ASAP7_75t_$from\$" $master _ASAP7_75t_$to other]} {
+        return 0
+    }
+    $inst swapMaster [find_master $other]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    if {[get_property [get_pins [$inst getName]/$output] slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
+        $inst swapMaster [find_master $master]
+        return 0
+    }
+    return 1
+}
+
 set groups [clock_groups]
 lassign [skew_of $groups] earliest latest
 utl::info FLW 88 [format "clock pins %.1f to %.1f ps (skew %.1f ps) on the routed wires" \
     $earliest $latest [expr {$latest - $earliest}]]
-set floor [expr {$latest - $::env(ECO_SKEW_TARGET_PS)}]
-set step $::env(CTS_DELAY_STEP_PS)
-set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-    set delayed 0
-    dict for {name times} $groups {
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        if {$low >= $floor} continue
-        set count [expr {int(ceil(($floor - $low) / $step))}]
-        while {$count > 0 && $high + $count * $step > $latest} {
-            incr count -1
-        }
-        if {$count == 0} {
-            utl::warn FLW 87 [format "clock group of %s spans %.1f to %.1f ps, no delay fits under %.1f ps" \
-                $name $low $high $latest]
-            continue
-        }
-        set inst [$block findInst $name]
-        lassign [$inst getLocation] x y
-        set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-        set pin [get_pins $name/[[[clock_input $inst] getMTerm] getName]]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -load_pins $pin -buffer_cell $::env(CTS_DELAY_BUFFER) -location $location \
-                -buffer_name clkdelay_${output}_$added -net_name clkdelay_${output}_net_$added
-            incr added
-        }
-        incr delayed
+set slower 0
+dict for {name times} $groups {
+    if {[tcl::mathfunc::min {*}$times] < $latest - $::env(ECO_SKEW_TARGET_PS)} {
+        incr slower [swap_threshold [$block findInst $name] L R]
     }
-    if {!$delayed} break
-    set groups [clock_groups]
-    lassign [skew_of $groups] earliest latest
-    utl::info FLW 89 [format "round %d: %d groups delayed, %d buffers in all; clock pins %.1f to %.1f ps (skew %.1f ps)\
- with the new buffers unrouted" $round $delayed $added $earliest $latest [expr {$latest - $earliest}]]
 }
+set groups [clock_groups]
+lassign [skew_of $groups] earliest latest
+set faster 0
+dict for {name times} $groups {
+    if {[tcl::mathfunc::max {*}$times] > $earliest + $::env(ECO_SKEW_TARGET_PS)} {
+        incr faster [swap_threshold [$block findInst $name] L SL]
+    }
+}
+lassign [skew_of [clock_groups]] earliest latest
+utl::info FLW 89 [format "%d clock drivers in RVT and %d in SLVT; clock pins %.1f to %.1f ps (skew %.1f ps)" \
+    $slower $faster $earliest $latest [expr {$latest - $earliest}]]
 
 repair_test_nets {}
 
@@ -277,12 +287,19 @@ foreach corner {slow fast} {
 size_for_setup $input
 
 # Only new and resized cells move: every other cell is locked while the
-# placer makes room for them.
+# placer makes room for them. A cell that only changed its threshold voltage
+# keeps its place and its wires, since its pins are the same.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
 set changed {}
 set rewired {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $routed $name] || [lindex [dict get $routed $name] 1] ne [[$inst getMaster] getName]} {
+    if {![dict exists $routed $name] || [footprint [lindex [dict get $routed $name] 1]] ne \
+            [footprint [[$inst getMaster] getName]]} {
         lappend changed $inst
         continue
     }
