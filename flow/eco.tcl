@@ -365,6 +365,13 @@ if {[dict size $nets]} {
     # such a cell, or the nets that a fault names, lose their wires too, and
     # the route runs again.
     set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+
+    # The database keeps the access points of the first route, and a cell
+    # that the round left in place can lose them to a new neighbour. In
+    # route-10 the router then stopped on such scan-enable pins (DRT-1231),
+    # and the third attempt in the same session left over 7,000 spacing
+    # faults across the block, so every access point is worked out again.
+    pin_access
     set report $results/reports/${output}_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         utl::redirectStringBegin
