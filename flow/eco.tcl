@@ -310,6 +310,23 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# A new or resized cell keeps ECO_PADDING_SITES from its neighbours. In
+# route-10 the router stopped on the scan-enable pins of three flops that
+# the round had left in place (DRT-1231), most likely because a new or
+# resized cell had been placed against them, and a third attempt in the
+# same session, after those flops' nets had been cleared, kept over 7,000
+# spacing faults across the block.
+set padded {}
+foreach inst $changed {
+    lappend padded {*}[get_cells [$inst getName]]
+}
+if {[llength $padded] != [llength $changed]} {
+    utl::error FLW 92 "[llength $padded] of [llength $changed] changed cells found for padding"
+}
+if {[llength $padded]} {
+    set_placement_padding -instances $padded -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
+}
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -365,13 +382,6 @@ if {[dict size $nets]} {
     # such a cell, or the nets that a fault names, lose their wires too, and
     # the route runs again.
     set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
-
-    # The database keeps the access points of the first route, and a cell
-    # that the round left in place can lose them to a new neighbour. In
-    # route-10 the router then stopped on such scan-enable pins (DRT-1231),
-    # and the third attempt in the same session left over 7,000 spacing
-    # faults across the block, so every access point is worked out again.
-    pin_access
     set report $results/reports/${output}_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         utl::redirectStringBegin
