@@ -205,7 +205,6 @@ export ROUTE_ITERATIONS := 64
 # ECO
 export ECO_HOLD_MARGIN_PS := 3
 export ECO_ROUTE_ATTEMPTS := 3
-export ECO_PADDING_SITES := 1
 
 # Clock skew in the ECO rounds, on the routed wires. The target leaves
 # 16 ps of the 80 ps limit for the rounds' later changes. The slew limit on

@@ -311,22 +311,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A new or resized cell keeps ECO_PADDING_SITES from its neighbours. In
-# route-10 the router stopped on the scan-enable pins of three flops that
-# the round had left in place (DRT-1231), most likely because a new or
-# resized cell had been placed against them, and a third attempt in the
-# same session, after those flops' nets had been cleared, kept over 7,000
-# spacing faults across the block.
-set padded {}
-foreach inst $changed {
-    lappend padded {*}[get_cells [$inst getName]]
-}
-if {[llength $padded] != [llength $changed]} {
-    utl::error FLW 92 "[llength $padded] of [llength $changed] changed cells found for padding"
-}
-if {[llength $padded]} {
-    set_placement_padding -instances $padded -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
-}
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
