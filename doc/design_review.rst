@@ -80,8 +80,10 @@ Findings of the first review
        (cts-04: 40 to 44 ps at SS on placement estimates). On the final
        extraction of release 1.0 (route-04) it gave 79.4 ps at SS and
        65.9 ps at FF, on release 1.1 (route-05) 56.4 ps at SS and
-       43.6 ps at FF, and on release 1.2 (route-06) 77.9 ps at SS and
-       64.7 ps at FF, against the limit of 80 ps
+       43.6 ps at FF, on release 1.2 (route-06) 77.9 ps at SS and
+       64.7 ps at FF, and on release 1.4 (route-08) 83.9 ps at SS, above
+       the limit of 80 ps and open in ``signoff/pending``
+       (``runs/route_10.rst`` traces it)
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
@@ -272,9 +274,9 @@ that it protects, from the plan, the release 1.2 run record and the flow.
        1.2 is ``ptw_rsp_valid`` into the walk answer at +11.4 ps.
      - No bank whose enable comes from an input port is gated, and a new
        gate keeps at least 80 ps of enable slack at SS at the tree stage.
-     - ``make enable-slack`` on route-07's tree stage: the fill, walk and
-       fetch gates keep 268.6 to 592.5 ps, the replay gates 71.9 ps, open
-       in ``signoff/pending``
+     - ``make enable-slack`` on the tree stage: route-07's replay gates
+       kept 71.9 ps; on release 1.4's tree (measured on route-10, equal to
+       route-08's) every gate keeps 105.2 ps or more
    * - PR-4
      - low
      - A mean arrival of 320 ps needs 68 to 76 ps off an eight-level tree,

@@ -8,7 +8,12 @@ figures in these notes come from the release run route-06 (release 1.2,
 ``runs/route_06.rst``), which signed the block off. Release 1.3 (route-07,
 ``runs/route_07.rst``) changes the clock tree and adds clock gates, and its
 figures follow under Release 1.3. It is not signed off, because its run's
-``record`` check still compared it with release 1.2's figures.
+``record`` check still compared it with release 1.2's figures. Release 1.4
+(route-08, ``runs/route_08.rst``) keeps every pin, budget and mode, and adds
+that every ready and valid output of the core domain, and ``reg_ack``, is
+low while its reset is low. Its figures stand in the README. Its hand-off
+views were not written, so the views and figures below are those of
+route-06 and route-07.
 
 Pins
 ----

@@ -888,13 +888,13 @@ their enable.
 
 A gate added for power must keep 80 ps of setup slack at SS at its enable
 pin at the tree stage, since that pin is checked about 70 ps ahead of a
-flop's D pin. In the release run route-07 (``make enable-slack``) the fill,
-walk and fetch gates keep 268.6, 321.5 and 592.5 ps, but the replay gates
-keep only 71.9 ps, because ``replay_load`` comes through the arbiter's grant.
-That is an open item in ``signoff/pending``. Taking the replay gates out
-again (run route-07b) left the first ECO round unable to route, so the
-release keeps them. The final database closes setup on every path through
-them.
+flop's D pin. In route-07 (``make enable-slack``) the replay gates kept
+only 71.9 ps, because ``replay_load`` comes through the arbiter's grant.
+Taking them out again (run route-07b) left the first ECO round unable to
+route, so they stayed. On the tree of release 1.4, measured on route-10,
+whose stages up to the tree equal route-08's, the fill, walk, fetch and
+replay gates keep 222.8, 326.0, 627.2 and 105.2 ps. The final database
+closes setup on every path through them.
 
 Every port behaves as before in every cycle. The bench, the mutants (29 of
 30 killed, survivor 9 as before) and coverage (811 of 815 lines, 301 of 304

@@ -24,8 +24,21 @@ with `BLOCK FAIL`. The build folder came from `make` on a clean checkout of
 10db3c2 with an empty folder, and `make signoff` ran on it at 6746df4, whose
 only changes since are the bench's new checks, documents and the recorded
 figures, so no stage ran again. `make handoff` was not run for this
-release. Five items stand in
+release. Four items stand in
 `signoff/pending` (below). Earlier releases are recorded in `runs/`.
+
+Since release 1.4, a repeat of its build (route-10, `runs/route_10.rst`)
+traced the skew to the routed upper tree: 42.7 ps at the tree stage, 82.1 ps
+on the routed extraction before any ECO move. The ECO rounds now balance the
+clock on the routed wires by putting the drivers of early clock groups into
+RVT and those of late groups into SLVT (82.1 to 66.7 ps on route-10's routed
+database, wires kept). That balance has not been carried through a run:
+on route-10 the first ECO round stops in its detailed route (DRT-1231, then
+FLW-0075) with every ECO script tried, route-08's own among them, so `make`
+from an empty folder did not reach the GDS on that build. Release 1.4's
+database was made by the flow of 10db3c2, whose ECO stage differs from the
+one committed now only in the clock balance and in keeping the wires of
+cells that change their threshold voltage alone.
 
 ## RTL freeze and the changes since
 
@@ -71,7 +84,7 @@ for release 1.3 and route-08 for release 1.4.
 | GDS without M8, M9, V7, V8 | no shape | pass | pass (`check-gds-layers`) |
 | scan chains | eight, shift through every chain | pass, 3,201 cycles | pass, 3,201 cycles (`make scan-shift`) |
 | control outputs after reset | never unknown | pass | pass on the synthesized netlist (`make four-state`) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 28 of 30 (survivors 9 and 31), 20 of 20 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 28 of 30 (survivors 9 and 31), 20 of 20; 29 of 30 (survivor 9) with the bench's new check `plru-after-fill` |
 | RTL coverage | 90% lines and branches | 99.5%, 99.0% | pass (sign-off `coverage`) |
 
 Release 1.3's power targets, measured again on route-08:
@@ -96,16 +109,21 @@ Cells, with the statement's estimate and what the runs measured:
 Every requirement that sign-off judges passed in route-08. The own check
 of core skew failed: 83.9 ps at SS (360.1 to 444.0 ps) against 80 ps, with
 macro clock pins included, where sign-off's own skew figure is 81.3 ps and
-its `clocks` check passed. No attempt to mend it has been made yet. Five
-items stand in `signoff/pending` with their figures:
-- core skew of 83.9 ps at SS against 80 ps (route-08, `check-skew`);
+its `clocks` check passed. Two balances on the routed wires were written
+(delay buffers, then threshold swaps), and neither was carried through a
+run, for the reason above. Four items stand in `signoff/pending` with
+their figures:
+- core skew of 83.9 ps at SS against 80 ps (route-08, `check-skew`),
+  traced in route-10;
 - setup at SS of +1.6 ps and hold at FF of +1.7 ps against the +11.4 and
   +1.9 ps that release 1.3 was to keep, both on input paths into the purge
   queue, whose budgets count from the mean clock arrival;
-- the replay gates' enable slack of 71.9 ps at the tree stage against
-  80 ps (route-07; not measured again on route-08);
 - the clock insertion of about 390 ps against the plan's 300 ps, and the
   placement bands, both plan items with three attempts each.
+
+The replay gates' enable slack, open since route-07, is 105.2 ps at the
+tree stage of release 1.4 (measured on route-10, whose stages up to the
+tree equal route-08's), against 80 ps.
 
 Not run for this release: `make handoff`, so the hand-off views and their
 checks stand at route-07, and the DRC draws beyond the 76 windows of the
