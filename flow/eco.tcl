@@ -154,13 +154,6 @@ utl::info FLW 89 [format "%d clock drivers in RVT and %d in SLVT; clock pins %.1
 
 repair_test_nets {}
 
-# Registers and clock gates keep their size. A resized flop moves its clock
-# pin, so its clock leaf net is routed again, and on route-10 the ECO route
-# stopped on the scan-enable pins of three flops on such leaves (DRT-1231)
-# with every other change tried. dont_touch would also bar buffers at their
-# pins (RSZ-3006), so their masters are barred instead.
-set_dont_use [get_lib_cells {*/SDFH* */DFF* */ICG*}]
-
 # Slew and capacitance with margin
 #
 # The resizer takes wire-load models for the nets that its moves touch, so
