@@ -132,27 +132,30 @@ one and two sites on new and resized cells      2d31c4c    the same first pin, b
 route-08's ECO stage                            7879867    the same first pin
 detailed route in a fresh session on the        trial      the same first pin
 placed database of 2d31c4c's round
+registers dont_touch                            bba65b8    stopped earlier, in repair_design (RSZ-3006,
+                                                           no buffer before a dont_touch pin)
+flop and clock-gate masters barred              d4fc5b8    the same first pin
 ==============================================  =========  ==========================================
 
 So the stop belongs to this detailed route, not to the skew balance, and
 route-08's ECO rounds passed only because its detailed route came out
 otherwise. On the round's placed database the flop
 ``outstanding.g_entry[7].stored_request[58]_reg`` stays where it was, and
-its scan-enable net keeps its wires and its access point. Its clock leaf net
-(``outstanding.g_entry[7].request_clk_clone9``) is routed again, because a
-flop on that leaf was resized, and the second and third flops that stop
-have the same pattern. A flop keeps its access point when a buffer goes onto
-its scan-enable net (checked on the routed database). Why the router then
-finds no access point on the scan-enable pin was not traced.
+its scan-enable net keeps its wires and its access point, while its clock
+leaf net (``outstanding.g_entry[7].request_clk_clone9``) is routed again.
+The third flop that stops has the same pattern. That no register keeps its
+size did not change it, so a resized flop on the leaf is not the cause. A
+flop also keeps its access point when a buffer goes onto its scan-enable
+net (checked on the routed database). Why the router finds no access point
+on the scan-enable pin was not traced. Each trial change was taken out
+again, and the ECO stage is that of 63e422f: the clock balance by threshold
+voltage and the kept wires of threshold swaps.
 
 Not run or not checked
 ----------------------
 
 - Both ECO rounds, the final stage, the GDS, sign-off, the own checks and
   ``make handoff`` on this build. Route-10 has no final database.
-- A trial that keeps every register's size in the ECO (so that no clock
-  leaf net is routed again) was started last and had not reached its route
-  when the work was landed.
 
 ``make enable-slack`` on this build's tree database, which equals
 route-08's, is the one figure of release 1.4 that this run measured::

@@ -384,7 +384,7 @@ global and detailed routing exist. Area is standard-cell area without macros.
      -
      - ``route_08.rst``
    * - route-10
-     - 7879867, ECO rounds at 76e62bf to 2d31c4c
+     - 7879867, ECO rounds at 76e62bf to d4fc5b8
      - ``make`` from an empty build folder to detailed route (every stage up to the tree equal to route-08's); core skew 82.1 ps on the routed extraction; every first ECO round stopped in its route (DRT-1231, then FLW-0075), route-08's own ECO stage too
      - -163.7 (routed, before the ECO)
      - -2.954
