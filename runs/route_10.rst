@@ -135,11 +135,20 @@ placed database of 2d31c4c's round
 registers dont_touch                            bba65b8    stopped earlier, in repair_design (RSZ-3006,
                                                            no buffer before a dont_touch pin)
 flop and clock-gate masters barred              d4fc5b8    the same first pin
+fresh session on 2d31c4c's placed database,     trial      no stop, 11,839 violations in the first
+the three flops' 13 nets cleared first                     iteration (stopped there)
+no ECO at all: the routed database reloaded     trial      the same first pin
+and routed again in a fresh session
 ==============================================  =========  ==========================================
 
-So the stop belongs to this detailed route, not to the skew balance, and
-route-08's ECO rounds passed only because its detailed route came out
-otherwise. On the round's placed database the flop
+The last trial settles it: ``detailed_route`` on ``10_route.odb`` as
+saved, with nothing changed, stops on the same pin. Any route on the
+reloaded routed database stops there, whatever the round does, and once
+that pin's nets are cleared the router starts from over 10,000 corner
+spacing faults between nets that nobody touched. The database as saved
+does not let the router resume what it finished in its own session.
+route-08's rounds passed on their database, with the same tool and
+scripts, and why this one differs was not traced. On the round's placed database the flop
 ``outstanding.g_entry[7].stored_request[58]_reg`` stays where it was, and
 its scan-enable net keeps its wires and its access point, while its clock
 leaf net (``outstanding.g_entry[7].request_clk_clone9``) is routed again.

@@ -34,8 +34,11 @@ clock on the routed wires by putting the drivers of early clock groups into
 RVT and those of late groups into SLVT (82.1 to 66.7 ps on route-10's routed
 database, wires kept). That balance has not been carried through a run:
 on route-10 the first ECO round stops in its detailed route (DRT-1231, then
-FLW-0075) with every ECO script tried, route-08's own among them, so `make`
-from an empty folder did not reach the GDS on that build. Release 1.4's
+FLW-0075) with every ECO script tried, route-08's own among them, and a
+detailed route of route-10's routed database with no change at all stops on
+the same pin. So `make` from an empty folder did not reach the GDS on that
+build, and the flow cannot be relied on to rebuild a release until the ECO
+stage routes on every routed database. Release 1.4's
 database was made by the flow of 10db3c2, whose ECO stage differs from the
 one committed now only in the clock balance and in keeping the wires of
 cells that change their threshold voltage alone.
