@@ -146,7 +146,19 @@ saved, with nothing changed, stops on the same pin. Any route on the
 reloaded routed database stops there, whatever the round does, and once
 that pin's nets are cleared the router starts from over 10,000 corner
 spacing faults between nets that nobody touched. The database as saved
-does not let the router resume what it finished in its own session.
+does not let the router resume what it finished in its own session, and
+it does not hold what the router finished either. ``drt::check_drc`` on
+``10_route.odb`` reloaded finds 373 violations (236 end-of-line keep-out,
+53 metal spacing, 44 end-of-line spacing, 40 corner spacing), where the
+stage's own last iteration reported none::
+
+    [INFO DRT-0199]   Number of violations = 0.    (last iteration of 10_route)
+    violation type: Corner Spacing
+        srcs: net:net6017 net:_038111_
+        bbox = (13.0610, 41.8800) - (13.0930, 41.9040) on Layer M4
+
+The router's fixes of its last iterations seem to be lost on save or
+reload. That is a lead for the next attempt, not a finding.
 route-08's rounds passed on their database, with the same tool and
 scripts, and why this one differs was not traced. On the round's placed database the flop
 ``outstanding.g_entry[7].stored_request[58]_reg`` stays where it was, and
