@@ -143,9 +143,10 @@ and routed again in a fresh session
 
 The last trial settles it: ``detailed_route`` on ``10_route.odb`` as
 saved, with nothing changed, stops on the same pin. Any route on the
-reloaded routed database stops there, whatever the round does, and once
-that pin's nets are cleared the router starts from over 10,000 corner
-spacing faults between nets that nobody touched. The database as saved
+reloaded routed database stops there, whatever the round does. On a
+round's placed database, once the three flops' nets are cleared, the router
+starts from over 10,000 faults, mostly corner spacing between nets that
+nobody touched. The database as saved
 does not let the router resume what it finished in its own session, and
 it does not hold what the router finished either. ``drt::check_drc`` on
 ``10_route.odb`` reloaded finds 373 violations (236 end-of-line keep-out,
