@@ -205,6 +205,9 @@ export ROUTE_ITERATIONS := 64
 # ECO
 export ECO_HOLD_MARGIN_PS := 3
 export ECO_ROUTE_ATTEMPTS := 3
+# 1: every signal net is routed again in each round, the clock nets keep
+# their wires (see flow/eco.tcl); 0: only the nets that a round touches
+export ECO_ROUTE_SIGNALS := 1
 
 # Clock skew in the ECO rounds, on the routed wires. The target leaves
 # 16 ps of the 80 ps limit for the rounds' later changes. The slew limit on

@@ -358,6 +358,25 @@ utl::info FLW 71 "[llength $changed] cells new, resized or moved, [llength $rewi
  [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $results/reports/congestion_$output.rpt
 
+# The router does not resume from a routed database that an earlier session
+# saved: on route-10's it stopped with DRT-1231 on scan-enable pins that its
+# own session had joined away from their access points, and where those nets
+# were cleared it did not converge around the wires that it kept (7,330
+# faults after three attempts). From their guides, with only the clock nets
+# keeping their wires, it reached no fault in a fresh session. So with
+# ECO_ROUTE_SIGNALS set, every signal net loses its wires and is routed
+# again, and the clock nets keep theirs, on which the balance above was
+# measured.
+if {$::env(ECO_ROUTE_SIGNALS)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            dict set nets [$net getName] $net
+        }
+    }
+    utl::info FLW 90 "[dict size $nets] nets to route again, every signal net among them"
+}
+
 # With nothing changed the routed wires stand as they are.
 if {[dict size $nets]} {
     # The router can stop with DRT-1231 on a pin of a cell that the round did
