@@ -24,7 +24,7 @@ export RTL_INC := $(call design,inc)
 export RTL_DEFINES := $(call design,defines)
 
 .PHONY: all test kit synth floorplan scan_swap pdn place stitch placed tree cts groute droute eco final gds picture \
-        final-picture tree-picture ci-flow check-stack check-floorplan sources early signoff own-checks clean FORCE
+        final-picture trim tree-picture ci-flow check-stack check-floorplan sources early signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture final-picture
@@ -71,6 +71,7 @@ $(eval $(call settings,eco_parasitics,$(VIEWS) RCX_RULES))
 $(eval $(call settings,eco,$(VIEWS) ROUTE_THREADS MAX_FANOUT SETUP_MARGIN_PS SETUP_REPAIR_PCT ROUTE_SETUP_REPAIR_MOVES \
   ECO_HOLD_MARGIN_PS ECO_ROUTE_ATTEMPTS ECO_ROUTE_SIGNALS ECO_SKEW_TARGET_PS ECO_CLOCK_SLEW_PS HOLD_CELLS ROUTE_BOTTOM_LAYER \
   ROUTE_TOP_LAYER ROUTE_ITERATIONS))
+$(eval $(call settings,trim,$(VIEWS) TRIM_SETUP_MARGIN_PS TRIM_SWAPS ECO_HOLD_MARGIN_PS))
 $(eval $(call settings,final,$(VIEWS) FILL_CELLS RCX_RULES))
 $(eval $(call settings,gds,CELL_GDS DESIGN_NAME))
 $(eval $(call settings,tree,$(VIEWS) MACRO_HALO CTS_WIRE_LAYER CTS_LEAF_COUNT CTS_LEAF_SPAN CTS_LEAF_BUFFER CTS_GATE_CELL \
@@ -184,10 +185,22 @@ $(RESULTS)/12_eco.odb: $(call hashed,flow/eco.tcl $(STAGE_INPUTS) $(RESULTS)/11_
 	$(call run,ECO_INPUT=11_eco ECO_OUTPUT=12_eco $(OPENROAD) flow/eco.tcl,12_eco)
 	@cat $(RESULTS)/reports/12_eco.txt
 
+# Last setup trim by threshold voltage on the second round's extraction,
+# which keeps every wire
+trim: $(RESULTS)/13_trim.odb
+$(RESULTS)/12_eco.spef: $(call hashed,flow/eco_parasitics.tcl $(STAGE_INPUTS) $(RESULTS)/12_eco.odb) \
+    $(HASHES)/settings/eco_parasitics.txt
+	$(call run,ECO_INPUT=12_eco $(OPENROAD) flow/eco_parasitics.tcl,12_eco_parasitics)
+
+$(RESULTS)/13_trim.odb: $(call hashed,flow/trim.tcl $(STAGE_INPUTS) $(RESULTS)/12_eco.odb $(RESULTS)/12_eco.spef) \
+    $(HASHES)/settings/trim.txt
+	$(call run,TRIM_INPUT=12_eco TRIM_OUTPUT=13_trim $(OPENROAD) flow/trim.tcl,13_trim)
+	@grep -h 'FLW-009[1-4]' $(LOGS)/13_trim.log
+
 # Fill, extraction, hand-off netlist and GDS
 final: $(RESULTS)/final.odb
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef &: $(call hashed,flow/final.tcl \
-    $(STAGE_INPUTS) $(RESULTS)/12_eco.odb) $(HASHES)/settings/final.txt
+    $(STAGE_INPUTS) $(RESULTS)/13_trim.odb) $(HASHES)/settings/final.txt
 	$(call run,$(OPENROAD) flow/final.tcl,12_final)
 
 gds: $(RESULTS)/final.gds

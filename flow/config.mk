@@ -217,6 +217,13 @@ export ECO_ROUTE_SIGNALS := 1
 export ECO_SKEW_TARGET_PS := 64
 export ECO_CLOCK_SLEW_PS := 75
 
+# Last setup trim by threshold voltage (flow/trim.tcl). The margin covers
+# the gap between the flow's final extraction and sign-off's on the worst
+# path of route-11 (-1.3 against -4.2 ps); the swaps are capped so that a
+# path that the trim cannot close stops it early.
+export TRIM_SETUP_MARGIN_PS := 8
+export TRIM_SWAPS := 40
+
 # Finishing
 #
 # Fill comes in each threshold's own implant, since the filler placer looks for

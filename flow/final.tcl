@@ -1,7 +1,7 @@
 # Fill, extraction, final reports and the hand-off netlist and database
 
 source flow/open.tcl
-open_stage $results/12_eco.odb
+open_stage $results/13_trim.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -112,7 +112,7 @@ case-final-names:
 	@$(call plant,final_names,$(CASES_PLACED_ODB),\
 	  $(call edit_database,$(CASES_PLACED_ODB),cell_name,$(CASES)/final_names/placed.odb))
 	@$(call expect,final_names,mkdir -p $(CASES)/final_names/stage \
-	  && cp $(call case_input,$(CASES)/final_names/placed.odb) $(CASES)/final_names/stage/12_eco.odb \
+	  && cp $(call case_input,$(CASES)/final_names/placed.odb) $(CASES)/final_names/stage/13_trim.odb \
 	  && RESULTS=$(CASES)/final_names/stage $(OPENROAD) flow/final.tcl,ERROR FLW-0080)
 
 # Scan shift, with chain 5 cut at its 1000th flop

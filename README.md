@@ -162,7 +162,8 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make placed` | stack script, synthesis, floorplan, scan swap, power grid, placement, scan stitch, legalization and repair, into `build/smiltene_tlb/` |
 | `make tree`, `make cts` | our own clock tree (trunk, arms, regions, branches, leaves, cloned clock gates), then leaf balancing and timing repair |
 | `make groute`, `make droute` | global route with repair, then detailed route on M2 to M7 (M1 for pin access) |
-| `make eco` | two rounds of slew, setup and hold repair on the routed database, each on its own extraction, with setup repaired by sizing and incremental routing |
+| `make eco` | two rounds of slew, setup and hold repair on the routed database, each on its own extraction, with setup repaired by sizing; each round routes every signal net again from its guides, and the clock nets keep their wires |
+| `make trim` | the last setup trim: cells of the worst paths at SS move to a faster threshold voltage on the second round's extraction, which keeps every wire, until the paths have 8 ps |
 | `make final`, `make gds` | fill, extraction, final netlist and database, then the GDS with the reduced layer map |
 | `make` | everything above, with the placed and routed pictures |
 | `make signoff` | the full `signoff run` on the final database and GDS, then every own check; it fails if any of them failed |
