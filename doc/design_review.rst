@@ -82,8 +82,11 @@ Findings of the first review
        65.9 ps at FF, on release 1.1 (route-05) 56.4 ps at SS and
        43.6 ps at FF, on release 1.2 (route-06) 77.9 ps at SS and
        64.7 ps at FF, and on release 1.4 (route-08) 83.9 ps at SS, above
-       the limit of 80 ps and open in ``signoff/pending``
-       (``runs/route_10.rst`` traces it)
+       the limit of 80 ps, because the routed upper tree runs slower in
+       the west arm and faster in the east than its estimate
+       (``runs/route_10.rst``). The ECO rounds now balance the clock on
+       the routed wires by the threshold voltage of the group drivers:
+       release 1.5 (route-11) gave 69.0 ps at SS and 53.6 ps at FF
    * - DR-8
      - medium
      - An outline fixed at first synthesis starts at 52 to 55% once scan
@@ -254,7 +257,9 @@ that it protects, from the plan, the release 1.2 run record and the flow.
        and at most 3,500 cells are added after placement.
      - tree-stage trials in ``runs/cts_05_chain_leaves.rst`` (skew, port
        registers and clock power before routing); route-07: 44.7 ps at the
-       tree stage, 54.7 ps final, port skew 24.7 ps, 5.95 mW
+       tree stage, 54.7 ps final, port skew 24.7 ps, 5.95 mW; route-11: 42.7
+       ps at the tree stage, 82.1 ps routed, 69.0 ps final after the
+       balance on the routed wires, port skew 38.1 ps, 5.49 mW
    * - PR-2
      - medium
      - The plan quoted the clean run of release 1.2 as if it were route-06,

@@ -4,16 +4,9 @@ Smiltene-TLB integration notes
 Smiltene-TLB is handed to chip integration as a hard block, ``smiltene_tlb``,
 one flat level of 411.912 x 82.620 um with its twelve SRAM macros in one row
 inside the outline. It uses the metal layers M1 to M7 and nothing above. The
-figures in these notes come from the release run route-06 (release 1.2,
-``runs/route_06.rst``), which signed the block off. Release 1.3 (route-07,
-``runs/route_07.rst``) changes the clock tree and adds clock gates, and its
-figures follow under Release 1.3. It is not signed off, because its run's
-``record`` check still compared it with release 1.2's figures. Release 1.4
-(route-08, ``runs/route_08.rst``) keeps every pin, budget and mode, and adds
-that every ready and valid output of the core domain, and ``reg_ack``, is
-low while its reset is low. Its figures stand in the README. Its hand-off
-views were not written, so the views and figures below are those of
-route-06 and route-07.
+figures in these notes come from the release run route-11 (release 1.5,
+``runs/route_11.rst``), which signed the block off, and from ``make
+handoff`` on it. Earlier releases are compared under Earlier releases.
 
 Pins
 ----
@@ -47,16 +40,15 @@ that cuts a write can write another register.
 ===========================================  ========  ========  ========
 figure                                       SS        TT        FF
 ===========================================  ========  ========  ========
-``clk`` insertion, pin to register (mean)    387.5 ps  304.6 ps  257.6 ps
-``clk`` skew, macro clock pins included      77.9 ps             64.7 ps
+``clk`` insertion, pin to register (mean)    388.3 ps  306.5 ps  259.6 ps
+``clk`` skew, macro clock pins included      69.0 ps             53.6 ps
 ===========================================  ========  ========  ========
 
 Insertion is the mean arrival at the registers. At SS the registers are
-clocked 366.2 to 444.1 ps after the pin. ``clk_reg`` arrives 77.2 ps after
-its pin at SS, within 1.1 ps at every port register. The clock slew at
-every clock pin is at most 34.8 ps at TT. The timing models carry the
-insertion in their arcs, and the top must balance its own tree to the pin
-only.
+clocked 364.7 to 433.7 ps after the pin. ``clk_reg`` arrives 80.1 ps after
+its pin at SS. The clock slew at every clock pin is at most 56.1 ps at TT.
+The timing models carry the insertion in their arcs, and the top must
+balance its own tree to the pin only.
 
 Port budgets
 ------------
@@ -77,15 +69,16 @@ ports                       clock        input max      output max     min
 ``scan_in``, ``scan_out``   own clock    40% of period  40% of period  0
 ==========================  ===========  =============  =============  =====
 
-In route-06 every input and output path met its budget at SS, TT and FF in
-both modes. The tightest input was ``ptw_rsp_valid`` with 11.4 ps of setup
-slack at SS (the block's worst setup path) and ``reg_addr[2]`` with 11.1 ps
-of hold slack at FF, and the tightest output ``gpt_req_addr[21]`` with
-69.4 ps of setup slack at SS and ``ptw_req_sec[1]`` with 49.4 ps of hold
-slack at FF. The port registers of ``clk`` lie within 47.5 ps of the mean
-arrival at SS (limit 50 ps over 866 registers), so a top that counts from
-the mean loses at most that
-much. The resets have no budget. They are timed against one core
+In route-11 every input and output path met its budget at SS, TT and FF
+in both modes. The tightest input was ``inv_req_kind[1]`` into the purge
+queue with 4.8 ps of setup slack at SS (the block's worst setup path) and
+``reg_wdata[5]`` with 3.0 ps of hold slack at FF (``ptw_rsp_fault[1]``
+with 4.2 ps on ``clk``), and the tightest output ``gpt_req_valid`` with
+20.0 ps of setup slack at SS, from the core reset synchronizer that holds
+it low, and ``itlb_rsp_pa[12]`` with 46.9 ps of hold slack at FF. The port
+registers of ``clk`` lie within 38.1 ps of the mean arrival at SS (limit 50
+ps), so a top that counts from the mean loses at most that much.
+The resets have no budget. They are timed against one core
 period into their synchronizers, and their hold is false.
 
 Resets
@@ -119,8 +112,8 @@ inverts between flops, so a chain of odd length returns its data inverted.
 ========  ===========  =================================  =====
 chain     clock        ports                              flops
 ========  ===========  =================================  =====
-0 to 5    ``clk``      ``scan_in[i]``, ``scan_out[i]``    1,568
-6         ``clk``      ``scan_in[6]``, ``scan_out[6]``    1,569
+0 to 6    ``clk``      ``scan_in[i]``, ``scan_out[i]``    1,568, 1,569 for chains
+                                                          3 and 6
 7         ``clk_reg``  ``scan_in[7]``, ``scan_out[7]``    78
 ========  ===========  =================================  =====
 
@@ -151,13 +144,14 @@ grid keep the rest.
 =====  ===============  ==============================  ===================
 rail   drop             worst place                     left of the 3%
 =====  ===============  ==============================  ===================
-VDD    12.6 mV, 1.79%   a clock delay buffer, 176.6,    1.21% (8.4 mV)
-                        61.3 um
-VSS    13.4 mV, 1.92%   a macro clock buffer, 146.8,    1.08% (7.6 mV)
-                        62.1 um
+VDD    12.7 mV, 1.81%   a macro clock buffer            1.19% (8.3 mV)
+                        (``clk_macro_10``), 176.6,
+                        61.8 um
+VSS    12.1 mV, 1.73%   the GPC way 0 tag macro,        1.27% (8.9 mV)
+                        170.1, 41.1 um
 =====  ===============  ==============================  ===================
 
-The analysis rests on 72.8 mW, the power of the bench's sustained
+The analysis rests on 68.3 mW, the power of the bench's sustained
 workload at TT with the SRAMs counted as their Liberty gives them plus
 1.5 mW for each 256x64 and 0.9 mW for each 256x32 macro, so it is an
 estimate.
@@ -216,53 +210,42 @@ the layout's layers, the two netlists' ports and cells, the abstract's size,
 pins and feed points, the three models' pins, arcs and operating conditions,
 and each SDC read back on the netlist.
 
-``make handoff`` ran on route-06 in 10 minutes and every check passed. From
+``make handoff`` ran on route-11 in 5 minutes and every check passed. From
 its report::
 
     layout pass no shape on V7 (75), M8 (80), V8 (85), M9 (90), V9 (95)
-    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 65762 instances
-    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 174150 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 62676 instances
+    netlist build/smiltene_tlb/handoff/smiltene_tlb_physical.v: 709 ports, 171419 instances
     supply pin VSS: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
     supply pin VDD: 177 port shapes, on 177 feed points of signoff/smiltene_tlb.toml
     routing layers obstructed over the die: M1 M2 M3 M4 M5 M6 M7
     ss model build/smiltene_tlb/handoff/smiltene_tlb_ss.lib: process, voltage, temperature 1 0.63 100; 709 signal pins, arcs min clock tree path 2, max clock tree path 2, Reg Clk to Q 284, hold 413, setup 417
-    clock-to-output at the smallest load: SS 175.8 to 764.2 ps, TT 124.8 to 592.9 ps, FF 95.8 to 489.6 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
+    clock-to-output at the smallest load: SS 174.4 to 831.1 ps, TT 122.5 to 637.4 ps, FF 93.1 to 526.4 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
     func constraints check_setup: clean
-    shift constraints check_setup: Warning: There are 7639 unconstrained endpoints.
+    shift constraints constant ports: gpt_req_id[3]=0 gpt_req_id[4]=0 ptw_req_id[3]=0 ptw_req_id[4]=0 rst_n=1 rst_reg_n=1 test_mode=1
+    shift constraints check_setup: clean
     0 failures
 
-In shift mode OpenSTA passes no clock through a clock gate whose test
-enable is held at 1, so the registers behind the gates show as
-unconstrained in that session. Sign-off times them.
+The shift constraints hold ``test_mode`` and the resets, and leave
+``scan_en`` free, so the clock gates pass the clock in that session and
+every register behind them is timed.
 
-Release 1.3
------------
+Earlier releases
+----------------
 
-route-07 keeps every pin, budget, mode and view of release 1.2. What the
-top sees differently:
+Releases 1.2 (route-06) and 1.3 (route-07) had the same pins, budgets and
+views, with the shift constraints holding ``scan_en`` at 1. Release 1.4
+(route-08) wrote no hand-off views. What the top sees differently:
 
-=======================================  ======================  ======================
-figure                                   route-06                route-07
-=======================================  ======================  ======================
-``clk`` mean insertion at SS, TT, FF     387.5, 304.6, 257.6 ps  390.4, 306.3, 258.4 ps
-``clk`` skew at SS, FF (``check-skew``)  77.9, 64.7 ps           54.7, 45.1 ps
-port registers from the mean at SS       47.5 ps                 24.7 ps
-``clk_reg`` insertion at SS              77.2 ps                 86.5 ps
-clock slew at TT, worst pin              34.8 ps                 58.5 ps
-power on the workload at TT              72.8 mW                 68.4 mW
-static drop, VDD and VSS                 1.79, 1.92%             1.91, 1.74%
-=======================================  ======================  ======================
-
-The worst setup path is now the input ``inv_req_asid[1]`` into the purge
-queue, with 7.7 ps at SS, and the clock-to-output times at the smallest load
-reach 865.8 ps at SS. The scan chains keep their lengths, and each now runs
-through the flops of one clock gate at a time. ``make handoff`` ran on
-route-07 with no failed check::
-
-    netlist build/smiltene_tlb/handoff/smiltene_tlb.v: 709 ports, 62695 instances
-    clock-to-output at the smallest load: SS 176.1 to 865.8 ps, TT 124.5 to 666.7 ps, FF 95.5 to 547.9 ps; FF below 90% of SS and TT between them on 284 of 288 outputs
-    shift constraints check_setup: Warning: There are 8721 unconstrained endpoints.
-    0 failures
-
-The unconstrained endpoints in the shift session are the registers behind
-the 101 clock gates, as described above.
+=======================================  ======================  ======================  ======================
+figure                                   route-06                route-07                route-11
+=======================================  ======================  ======================  ======================
+``clk`` mean insertion at SS, TT, FF     387.5, 304.6, 257.6 ps  390.4, 306.3, 258.4 ps  388.3, 306.5, 259.6 ps
+``clk`` skew at SS, FF (``check-skew``)  77.9, 64.7 ps           54.7, 45.1 ps           69.0, 53.6 ps
+port registers from the mean at SS       47.5 ps                 24.7 ps                 38.1 ps
+``clk_reg`` insertion at SS              77.2 ps                 86.5 ps                 80.1 ps
+clock slew at TT, worst pin              34.8 ps                 58.5 ps                 56.1 ps
+power on the workload at TT              72.8 mW                 68.4 mW                 68.3 mW
+static drop, VDD and VSS                 1.79, 1.92%             1.91, 1.74%             1.81, 1.73%
+unconstrained endpoints, shift SDC       7,639                   8,721                   0
+=======================================  ======================  ======================  ======================

@@ -714,9 +714,9 @@ The M7 straps were at first every 5.44 um. On route-01 the worst VSS drop was
 rows. Along the path of least drop from that cell to its bump, M7 took 12 mV,
 the M1 and M2 rails about 11 mV, M5 2 mV and the vias the rest. Signals used
 1.2% of M7, and the deck allows an M7 strap no wider than 0.64 um (M7.W.2), so
-the pitch was halved. On release 1.2 (route-06) the worst drop is 13.4 mV
-(1.92%) on VSS and 12.6 mV (1.79%) on VDD, both near the middle of the
-strip between the bump rows.
+the pitch was halved. On release 1.5 (route-11) the worst drop is 12.7 mV
+(1.81%) on VDD, at a macro clock buffer, and 12.1 mV (1.73%) on VSS, at a
+GPC tag macro.
 
 Clocking
 --------
@@ -746,6 +746,17 @@ other quarters, and with equal widths its region root ran 10 to 15 ps late
 under that load. Sub-regions never mix branches north and south of the macro
 row. Tree cells that would fall on a macro are moved to the edge of its halo.
 Clock wires are estimated on M5.
+
+As routed, the upper tree of the west arm runs slower than that estimate
+and that of the east arm faster, which took the skew from 42.7 ps at the
+tree stage to 82.1 ps on the routed extraction (route-10). Each ECO round
+therefore balances the tree on the routed wires. The clock pins are grouped
+by their driver, a leaf buffer or a clock gate. A group whose earliest pin
+lies more than 64 ps before the latest pin of the block gets its driver in
+RVT instead of LVT, and a group whose latest pin lies more than 64 ps after
+the earliest gets its driver in SLVT, unless the driver's output slew at SS
+would pass 75 ps. Such a cell keeps its place and wires. Release 1.5 ended
+at 69.0 ps at SS.
 
 Leaves follow the scan chains. The stitch gathers the flops of each clock
 source (one clock gate, or ``clk`` itself) into groups of at most 24 flops
@@ -958,4 +969,4 @@ enable slack of a gate added for power          none added             at least 
 The clock target rests on the tree-stage trials of ``runs/cts_05_chain_leaves.rst``.
 Balancing buffers, gate clones and branches fall with larger leaves that
 follow the chains, and the scan hold buffers with the chain links that join
-two leaves. The results of route-07 stand in the README.
+two leaves. The results of each release stand in the README.

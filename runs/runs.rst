@@ -394,6 +394,17 @@ global and detailed routing exist. Area is standard-cell area without macros.
      -
      -
      - ``route_10.rst``
+   * - route-11
+     - route-10's stages to detailed route, ECO rounds at a3f30b2, trim at 934334e
+     - release 1.5: every signal net routed again in each ECO round; ``signoff run --record`` at 934334e, then ``make signoff`` at 55220dc (SIGNOFF PASS, 29 passed; every own check passed, core skew 69.0 ps)
+     - +4.8
+     - 0
+     - +2.3
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds and deck)
+     - 62,664
+     - 9,049.8
+     - ``route_11.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 

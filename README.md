@@ -10,38 +10,34 @@ granule-transition purges. The block is built in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) on metal layers M1 to M7 only, with twelve SRAM macros, as one
 flat level.
 
-![Routed layout of route-08: registers by unit, macros, M6 and M7 straps](runs/route_08.png)
+![Routed layout of route-11: registers by unit, macros, M6 and M7 straps](runs/route_11.png)
 
-Release 1.4 is the run route-08 (`runs/route_08.rst`). It mends three faults
-at the ports and times `scan_en` in shift mode: every ready and valid
-output of the core domain, and `reg_ack`, now falls with its reset pin
-instead of at the next clock edge, and a miss that parks at its port's share
-in the cycle after an entry retires is woken by that retire. **Release 1.4
-is not signed off:** its `make signoff` gave `SIGNOFF PASS` (29 checks
-passed, `record` among them), but the own check of core skew failed at
-83.9 ps at SS against the 80 ps of the requirements, so the target ended
-with `BLOCK FAIL`. The build folder came from `make` on a clean checkout of
-10db3c2 with an empty folder, and `make signoff` ran on it at 6746df4, whose
-only changes since are the bench's new checks, documents and the recorded
-figures, so no stage ran again. `make handoff` was not run for this
-release. Four items stand in
-`signoff/pending` (below). Earlier releases are recorded in `runs/`.
+Release 1.5 is the run route-11 (`runs/route_11.rst`). It lays out the
+RTL and constraints of release 1.4, which mend three faults at the ports
+and time `scan_en` in shift mode: every ready and valid output of the core
+domain, and `reg_ack`, falls with its reset pin instead of at the next
+clock edge, and a miss that parks at its port's share in the cycle after an
+entry retires is woken by that retire. Release 1.4 missed the core skew
+target (83.9 ps at SS against 80 ps). In release 1.5 the ECO rounds balance
+the clock on the routed wires by putting the drivers of early clock groups
+into RVT and those of late groups into SLVT, they route every signal net
+again from its guides while the clock nets keep their wires, and a last
+trim stage closes the setup paths by threshold voltage alone. **Release 1.5
+is signed off:** its `make signoff` gave `SIGNOFF PASS` (29 checks passed,
+`record` among them) and every own check passed, core skew at 69.0 ps at
+SS. `make handoff` passed every view check.
 
-Since release 1.4, a repeat of its build (route-10, `runs/route_10.rst`)
-traced the skew to the routed upper tree: 42.7 ps at the tree stage, 82.1 ps
-on the routed extraction before any ECO move. The ECO rounds now balance the
-clock on the routed wires by putting the drivers of early clock groups into
-RVT and those of late groups into SLVT (82.1 to 66.7 ps on route-10's routed
-database, wires kept). That balance has not been carried through a run:
-on route-10 the first ECO round stops in its detailed route (DRT-1231, then
-FLW-0075) with every ECO script tried, route-08's own among them, and a
-detailed route of route-10's routed database with no change at all stops on
-the same pin. So `make` from an empty folder did not reach the GDS on that
-build, and the flow cannot be relied on to rebuild a release until the ECO
-stage routes on every routed database. Release 1.4's
-database was made by the flow of 10db3c2, whose ECO stage differs from the
-one committed now only in the clock balance and in keeping the wires of
-cells that change their threshold voltage alone.
+The build folder is route-10's (`make` on a clean checkout of 7879867 with
+an empty folder), whose stages up to the detailed route have the same
+inputs as every later commit. In it, `make signoff` at a3f30b2 ran the ECO
+rounds, a first final stage and the GDS (its sign-off run was stopped),
+`make gds` at 934334e ran the trim, the final stage and the GDS again,
+`signoff run --record` and `make handoff` ran at 934334e, and
+`make signoff` ran at 55220dc, which adds only the recorded figures, so no
+stage ran again. No single `make signoff` from an empty folder at the
+release commit has been run. Three items stand in `signoff/pending`
+(below), all plan items or release 1.3's own margins. Earlier releases are
+recorded in `runs/`.
 
 ## RTL freeze and the changes since
 
@@ -59,81 +55,79 @@ before the change. The outline is unchanged: the scan netlist starts at
 
 ## Targets and results
 
-Figures come from each release run's sign-off run and own checks, route-07
-for release 1.3 and route-08 for release 1.4.
+Figures come from each release run's sign-off run and own checks, route-08
+for release 1.4 and route-11 for release 1.5.
 
-| target | required | release 1.3 (route-07) | release 1.4 (route-08) |
+| target | required | release 1.4 (route-08) | release 1.5 (route-11) |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +7.7 ps | +1.6 ps, +125.2 ps at TT, +190.5 ps at FF |
-| hold at every corner, both modes | >= 0 | +2.3 ps at FF | +1.7 ps at FF, +7.0 ps at TT, +11.2 ps at SS |
-| `scan_en` in shift mode, 40% budget | setup and hold >= 0 | not timed | timed in shift, every check met (sign-off `slack`) |
-| core clock skew, macro clock pins included | <= 80 ps | 54.7 ps at SS (`check-skew`) | **83.9 ps at SS (`check-skew`, failed)**, 58.7 ps at FF; sign-off's figure 81.3 ps |
-| clock insertion at SS | about 300 ps | mean 390.4 ps, open | mean 388.3 ps (360.1 to 444.0 ps), open |
-| clock slew at TT | <= 60 ps | 58.5 ps | 57.2 ps |
-| clock port skew at SS | <= 50 ps | 24.7 ps | 47.5 ps |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +1.6 ps | +4.8 ps, +129.9 ps at TT, +191.2 ps at FF |
+| hold at every corner, both modes | >= 0 | +1.7 ps at FF | +2.3 ps at FF, +8.2 ps at TT, +11.9 ps at SS |
+| `scan_en` in shift mode, 40% budget | setup and hold >= 0 | timed in shift, every check met | setup +4.88 ns at SS, hold as in func (sign-off `slack`) |
+| core clock skew, macro clock pins included | <= 80 ps | **83.9 ps at SS (`check-skew`, failed)** | 69.0 ps at SS and 53.6 ps at FF (`check-skew`); sign-off's figure 67.5 ps |
+| clock insertion at SS | about 300 ps | mean 388.3 ps, open | mean 388.3 ps (364.7 to 433.7 ps), open |
+| clock slew at TT | <= 60 ps | 57.2 ps | 56.1 ps |
+| clock port skew at SS | <= 50 ps | 47.5 ps | 38.1 ps |
 | slew and capacitance at SS, TT, FF | Liberty's and 320 ps | 0 over | 0 over (sign-off `electrical`) |
 | hit lookups per cycle, both ports | >= 0.99 | 1.0 | 1.0 (bench, `workload`) |
 | lookup latency, hitting both caches | <= 8 cycles | 8 | 8 (bench, `latency`) |
-| SLVT share of cells | <= 28% | 0.92% | 0.83% (`check-slvt`) |
+| SLVT share of cells | <= 28% | 0.83% | 0.87% (`check-slvt`) |
 | outline | 5:1 at 50% starting utilization | unchanged | unchanged (`check-floorplan`) |
 | macros | twelve, 7,724.6 um2 | twelve | twelve |
 | pin edges, macro order, scan chains, layers | as the plan | pass | pass (`check-floorplan`) |
 | global route | no overflow | 0 | 0 |
 | detailed route on M1 to M7 | no violation | 0 | 0, and 0 after each ECO round |
 | LVS, routing | clean | pass | pass |
-| DRC | no class beyond a stock block's | pass on 76 windows | pass on 76 of 378 windows |
+| DRC | no class beyond a stock block's | pass on 76 of 378 windows | pass on 76 of 378 windows (0 violations; 51,119 markers in the 15 rules that stock blocks break too) |
 | netlist against RTL, equivalence, crossings, gate-level bench | pass | pass | pass |
-| static IR drop per rail | <= 3% | VDD 1.91%, VSS 1.74% | 1.81% (12.7 mV) on the worst rail at 68.3 mW (macros by their Liberty and the per-macro figures, an estimate) |
+| static IR drop per rail | <= 3% | 1.81% (12.7 mV) | VDD 1.81% (12.7 mV), VSS 1.73% at 68.3 mW (macros by their Liberty and the per-macro figures, an estimate) |
 | GDS without M8, M9, V7, V8 | no shape | pass | pass (`check-gds-layers`) |
 | scan chains | eight, shift through every chain | pass, 3,201 cycles | pass, 3,201 cycles (`make scan-shift`) |
 | control outputs after reset | never unknown | pass | pass on the synthesized netlist (`make four-state`) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 28 of 30 (survivors 9 and 31), 20 of 20; 29 of 30 (survivor 9) with the bench's new check `plru-after-fill` |
-| RTL coverage | 90% lines and branches | 99.5%, 99.0% | pass (sign-off `coverage`) |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 29 of 30 (survivor 9), 20 of 20 |
+| RTL coverage | 90% lines and branches | pass | 99.5% lines, 99.0% branches |
 
-Release 1.3's power targets, measured again on route-08:
+Release 1.3's power targets, measured again:
 
-| target | release 1.3 target | release 1.3 (route-07) | release 1.4 (route-08) |
+| target | release 1.3 target | release 1.4 (route-08) | release 1.5 (route-11) |
 |---|---|---|---|
-| clock network power (`clock_power_mw`) | at most 7.0 mW | 5.95 mW | 5.49 mW |
-| standard-cell power (`power_mw` less `macro_power_mw`) | at most 18.5 mW | 17.58 mW | 17.52 mW |
-| cells added after placement | at most 3,500 | 2,345 | 2,347 (60,303 placed, 62,650 final) |
-| setup at SS / hold at FF | no lower than +11.4 / +1.9 ps | +7.7 / +2.3 ps | +1.6 / +1.7 ps (both missed, open) |
+| clock network power (`clock_power_mw`) | at most 7.0 mW | 5.49 mW | 5.49 mW |
+| standard-cell power (`power_mw` less `macro_power_mw`) | at most 18.5 mW | 17.52 mW | 17.50 mW |
+| cells added after placement | at most 3,500 | 2,347 (60,303 placed, 62,650 final) | 2,361 (60,303 placed, 62,664 final) |
+| setup at SS / hold at FF | no lower than +11.4 / +1.9 ps | +1.6 / +1.7 ps (both missed, open) | +4.8 / +2.3 ps (setup missed, open) |
 
 Cells, with the statement's estimate and what the runs measured:
 
-| cells | estimate | route-07 | route-08 |
+| cells | estimate | route-08 | route-11 |
 |---|---|---|---|
-| synthesized | | 57,594 | 57,545 |
-| placed | about 48,000 | 60,338 | 60,303 |
-| added after placement | | 2,345 | 2,347 |
+| synthesized | | 57,545 | 57,545 |
+| placed | about 48,000 | 60,303 | 60,303 |
+| added after placement | | 2,347 | 2,361 |
 
 ## What is closed and what is open
 
-Every requirement that sign-off judges passed in route-08. The own check
-of core skew failed: 83.9 ps at SS (360.1 to 444.0 ps) against 80 ps, with
-macro clock pins included, where sign-off's own skew figure is 81.3 ps and
-its `clocks` check passed. Two balances on the routed wires were written
-(delay buffers, then threshold swaps), and neither was carried through a
-run, for the reason above. Four items stand in `signoff/pending` with
-their figures:
-- core skew of 83.9 ps at SS against 80 ps (route-08, `check-skew`),
-  traced in route-10;
-- setup at SS of +1.6 ps and hold at FF of +1.7 ps against the +11.4 and
-  +1.9 ps that release 1.3 was to keep, both on input paths into the purge
-  queue, whose budgets count from the mean clock arrival;
+Every requirement that sign-off judges passed in route-11, and every own
+check passed, core skew among them (69.0 ps at SS against 80 ps). Three
+items stand in `signoff/pending` with their figures, so `signoff run
+--release` was not run:
+- setup at SS of +4.8 ps against the +11.4 ps that release 1.3 was to keep
+  (hold at FF, +2.3 ps, now keeps its +1.9 ps); the worst paths are input
+  ports into the purge queue, whose budgets count from the mean clock
+  arrival, behind hold buffers;
 - the clock insertion of about 390 ps against the plan's 300 ps, and the
   placement bands, both plan items with three attempts each.
 
 The replay gates' enable slack, open since route-07, is 105.2 ps at the
-tree stage of release 1.4 (measured on route-10, whose stages up to the
-tree equal route-08's), against 80 ps.
+tree stage of this build (measured on route-10, whose stages are route-11's
+up to the detailed route), against 80 ps.
 
-Not run for this release: `make handoff`, so the hand-off views and their
-checks stand at route-07, and the DRC draws beyond the 76 windows of the
-sign-off run. The global route's repair left -151.7 ps after its incremental
-route in route-08, and the ECO rounds' sizing closed it (`runs/route_08.rst`).
-The clock slew at TT stays close to its limit, because the heaviest leaves
-already sit on `ICGx4`, the largest gate in the sizing list.
+Not run for this release: the DRC draws beyond the windows of the sign-off
+run. `make enable-slack`, `make hold-classes`, `make power-classes` and
+`make macro-paths` were not run on route-11. Each ECO round now routes every
+signal net again, which takes about 28 minutes a round against 12 for an
+incremental route, because the router does not resume from a routed
+database saved by another session (`runs/route_11.rst`). The clock slew at
+TT stays close to its limit, because the heaviest leaves already sit on
+`ICGx4`, the largest gate in the sizing list.
 
 ## Layout of the repository
 
@@ -186,16 +180,16 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side, then runs `make check-cases-ci` on the placed
-database. On clean checkouts with an empty HOME it passed on 8acb631 in
-20.3 minutes beside the release run, and on 6728e23 in 23.7 minutes beside
-a sign-off run. From an empty build folder at eight threads, release 1.4
-(route-08) took 3 hours 23 minutes of stage time to the GDS, beside a second
-flow run and trials that slowed detailed route and the ECO rounds two to
-three times (route-07 alone took 84 minutes): 3 minutes for synthesis, 15
-for global placement, 6 for stitching, legalization and repair, 12 for the
-clock tree and its repair, 23 for global route with its repair, 56 for
-detailed route, 78 for the two ECO rounds and 6 for the final stage and the
-GDS. A whole sign-off run takes about 33 minutes.
+database. On a clean checkout of a3f30b2 with an empty HOME it passed in
+21.5 minutes beside the first ECO round of the release run. At eight
+threads, release 1.5 (route-11) took 2 hours 11 minutes of stage time to
+the GDS: 68 minutes for route-10's stages up to the detailed route (3 for
+synthesis, floorplan, scan swap and grid, 10 for global placement, 4 for
+stitching, legalization and repair, 6 for the clock tree and its repair, 14
+for global route and 31 for detailed route and its extraction), 57 for the
+two ECO rounds with their extractions, 2 for the trim and 3 for the final
+stage and the GDS. A whole sign-off run took 11 minutes, and `make handoff`
+5 minutes beside it.
 
 ## Technology change
 
