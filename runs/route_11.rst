@@ -33,8 +33,8 @@ planted-fault generator and documents. So make kept every stage up to
    final-picture`` at 934334e ran the second round's extraction, the trim,
    the final stage and the GDS.
 3. ``signoff run --record`` and ``make handoff`` ran on the folder at
-   934334e. The first wrote ``runs/signoff.csv``, since setup, hold and
-   wire length had moved by more than 2% from route-08's figures.
+   934334e. The first wrote ``runs/signoff.csv``, since the setup and hold
+   slacks had moved by more than 2% from route-08's figures.
 4. ``make signoff`` ran at 55220dc, which adds only those figures. It found
    every stage current, ran no stage again, and ran sign-off and the own
    checks::
@@ -91,12 +91,11 @@ before the next try::
     [ERROR DRT-1231] Pin outstanding.walk_answer_id\[0\]_reg/SE does not have access point
     [ERROR DRT-1231] Pin g_tlb_way\[2\].channel.va\[19\]_reg/SE does not have access point
 
-The ``SE`` pin of ``SDFHx1`` has an M2 shape across the cell and its
-access points on M1 at its ends. On the first pin, the saved wire reaches
-the M2 shape from M3 at 1.197 um into the cell, where the pin has no
-access point; the stored preferred access point lies at 0.225 um. The
-routing session made that joint, but a new session cannot take it up
-again. Two side routes of ``10_route.odb`` in a new session, side by side at
+The ``SE`` pin of ``SDFHx1`` has an M2 shape across the cell and M1
+shapes at its ends. On the first pin, the saved wire reaches the M2 shape
+from M3 at 1.197 um into the cell, while the stored preferred access point
+lies on M1 at 0.225 um. The routing session made that joint, and a new
+session stops on it; why it cannot take it up was not traced. Two side routes of ``10_route.odb`` in a new session, side by side at
 seven threads each, with the wires cleared first, showed what does work:
 
 ==============================  ==============  ==============================
@@ -152,8 +151,8 @@ every path has 8 ps::
 
 A first trial of the stage, on the final database of step 1, also
 swapped three clock buffers on the capture side of a path (``clk_centre``
-among them), because a path's pins include its clock network. Cells on clock nets are now left out, so the
-balance of the ECO rounds stands.
+among them), because a path's pins include its clock network. Cells on
+clock nets are now left out, so the balance of the ECO rounds stands.
 
 Sign-off
 --------
