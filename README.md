@@ -180,8 +180,9 @@ tool. The ASAP7 platform is read in place from `$FLOW_HOME`.
 Each stage saves a database and runs again only when the content of one of
 its inputs or settings changes. `.ci/run` starts `make test` and
 `make ci-flow` side by side, then runs `make check-cases-ci` on the placed
-database. On a clean checkout of a3f30b2 with an empty HOME it passed in
-21.5 minutes beside the first ECO round of the release run. At eight
+database. On clean checkouts with an empty HOME it passed on a3f30b2 in
+21.5 minutes beside the first ECO round of the release run, and on 8a16c90
+in 21.0 minutes beside a flow run from an empty folder. At eight
 threads, release 1.5 (route-11) took 2 hours 11 minutes of stage time to
 the GDS: 68 minutes for route-10's stages up to the detailed route (3 for
 synthesis, floorplan, scan swap and grid, 10 for global placement, 4 for
