@@ -192,7 +192,8 @@ unconstrained (route-07: 8,721), since ``scan_en`` is free in that mode::
 Not run or not checked
 ----------------------
 
-- One ``make signoff`` from an empty build folder at the release commit.
+- One ``make signoff`` from an empty build folder for route-11 itself;
+  route-12 (``runs/route_12.rst``) ran one at 8a16c90 afterwards and passed.
 - ``make enable-slack``, ``make hold-classes``, ``make power-classes`` and
   ``make macro-paths`` on route-11.
 - 302 of the 378 DRC windows.

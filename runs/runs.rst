@@ -405,6 +405,17 @@ global and detailed routing exist. Area is standard-cell area without macros.
      - 62,664
      - 9,049.8
      - ``route_11.rst``
+   * - route-12
+     - 8a16c90
+     - ``make signoff`` from an empty build folder (SIGNOFF PASS, 29 passed, ``record`` against route-11; every own check passed, core skew 68.8 ps)
+     - +6.7
+     - 0
+     - +2.1
+     - 0 (global route)
+     - 0 (detailed route, ECO rounds and deck)
+     - 62,657
+     -
+     - ``route_12.rst``
 
 The ECO stage's two trials are in ``eco_01_rounds.rst``.
 

@@ -34,8 +34,10 @@ rounds, a first final stage and the GDS (its sign-off run was stopped),
 `make gds` at 934334e ran the trim, the final stage and the GDS again,
 `signoff run --record` and `make handoff` ran at 934334e, and
 `make signoff` ran at 55220dc, which adds only the recorded figures, so no
-stage ran again. No single `make signoff` from an empty folder at the
-release commit has been run. Three items stand in `signoff/pending`
+stage ran again. One `make signoff` from an empty folder at 8a16c90,
+which has every flow input of the release, then gave `BLOCK PASS` as well
+(route-12, `runs/route_12.rst`: setup +6.7 ps, hold +2.1 ps, core skew
+68.8 ps). Three items stand in `signoff/pending`
 (below), all plan items or release 1.3's own margins. Earlier releases are
 recorded in `runs/`.
 
